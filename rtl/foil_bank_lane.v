@@ -58,6 +58,8 @@ module foil_bank_lane (
   reg  [6:0] operation_slot;
   reg  [5:0] operation_entry;
   reg  [1:0] operation_engine;
+  reg        operation_behind;
+  wire       head_ready;
 
   // INTAKE FIFO
   wire        fifo_ready;
@@ -170,13 +172,22 @@ module foil_bank_lane (
     end
   end
 
+  // A retry refused for want of a lock entry or a credit keeps its turn, so the pointer goes back
+  // to its word. A retry chosen in the cycle of that return is behind it and does not return it.
+  wire retry_refused = operation_valid & (operation_kind == KIND_WAKE) & head_ready & ~grant;
+  wire retry_return  = retry_refused & ~operation_behind;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      operation_valid <= 1'b0;
-      retry_pointer   <= 5'd0;
+      operation_valid  <= 1'b0;
+      operation_behind <= 1'b0;
+      retry_pointer    <= 5'd0;
     end else begin
-      operation_valid <= select_valid & ~(unlock_request & ~unlock_valid);
-      if (take_retry) begin
+      operation_valid  <= select_valid & ~(unlock_request & ~unlock_valid);
+      operation_behind <= retry_return;
+      if (retry_return) begin
+        retry_pointer <= operation_word;
+      end else if (take_retry) begin
         retry_pointer <= retry_word + 5'd1;
       end
     end
@@ -370,7 +381,7 @@ module foil_bank_lane (
   wire       candidate_clear = examine_arrival ? arrival_clear : head_clear;
   wire       candidate_one   = examine_arrival ? arrival_one : head_one;
   wire       candidate_two   = examine_arrival ? arrival_two : head_two;
-  wire       head_ready      = examine & candidate_clear;
+  assign head_ready = examine & candidate_clear;
 
   assign operation_address = operation_word;
   assign head_credit_one   = examine & candidate_one;
