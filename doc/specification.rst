@@ -125,8 +125,11 @@ credits return on their own. Choosing a retry does not clear the mark; only the 
 clears it, so a duplicate wake on one quad is harmless. A retry that finds the head overlapping a
 lock clears the mark, since that lock's unlock examines the quad again, and so does a retry that
 finds the list empty. If the entry or credit is gone by the decision cycle, the head is marked
-again. Without the vector, a refused head on a quad with no lock would
-never be examined again.
+again and keeps its turn: the round-robin pointer returns to its quad, unless that retry was
+chosen in the cycle of an earlier return. Two marked quads of a lane behind a full lock table
+therefore share entries freed one at a time in turn, and neither waits for more than one grant
+of the other. Without the vector, a refused head on a quad with no lock would never be examined
+again.
 
 Forward register. The count store reads one edge and writes the next. The forward register holds
 the last write (address and word), so that the next operation on the same quad sees it in place of
