@@ -1452,10 +1452,11 @@
     check_count_word(quad);
   endtask
 
-  // Two marked quads of one lane, each with a list of empty-cover fragments, behind a full lock
-  // table, with entries freed one at a time. The retry chosen in the cycle after the winner's finds
-  // the entry taken and is refused, so one quad can take every entry while the other waits. The
-  // rule sets no bound on that wait, so only the counts are printed and every fragment must drain.
+  // Two marked quads of one lane, each with a list of four empty-cover fragments, behind a full
+  // lock table, with six entries freed one at a time. The retry chosen in the cycle after the
+  // winner's finds the entry taken and is refused, but it keeps its turn, so the quads share the
+  // entries in turn. Neither may take two grants in a row while the other still has a listed
+  // fragment, which ends at 3 and 3.
   task automatic retry_single_entries(input int bank, input int lane, input int wa, input int wb);
     int qa;
     int qb;
@@ -1466,6 +1467,10 @@
     int a[$];
     int b[$];
     int start;
+    int order[$];
+    int taken_a;
+    int taken_b;
+    string order_text;
     qa = quad_of(bank, lane, wa);
     qb = quad_of(bank, lane, wb);
     for (int e = 0; e < 4; e++) eng_hold[e] = 1;
@@ -1492,6 +1497,9 @@
       b.push_back(id);
     end
     wait_cycles(40);
+
+    // which quad each freed entry went to
+    taken_a = 0;
     for (int i = 0; i < 6; i++) begin
       void'(release_frag(fill[i], cyc + 2));
       wait_cycles(40);
@@ -1500,9 +1508,30 @@
       foreach (a[j]) na += (model.f_state[a[j]] == ST_GRANT);
       foreach (b[j]) nb += (model.f_state[b[j]] == ST_GRANT);
       if (na + nb != i + 1) fail($sformatf("single entries: %0d grants after %0d entries were freed", na + nb, i + 1));
+      order.push_back(na > taken_a ? wa : wb);
+      taken_a = na;
     end
-    $display("[%0d] single entries: words %0d and %0d of lane %0d took %0d and %0d of 6 entries freed one at a time", cyc, wa, wb,
-             lane, na, nb);
+    order_text = "";
+    foreach (order[i]) order_text = {order_text, $sformatf(" %0d", order[i])};
+    $display("[%0d] single entries: words %0d and %0d of lane %0d took %0d and %0d of 6 entries freed one at a time, in the order%s",
+             cyc, wa, wb, lane, na, nb, order_text);
+
+    // turns
+    taken_a = 0;
+    taken_b = 0;
+    foreach (order[i]) begin
+      int other;
+      int other_left;
+      other = order[i] == wa ? wb : wa;
+      other_left = order[i] == wa ? b.size() - taken_b : a.size() - taken_a;
+      if (i > 0 && order[i] == order[i - 1] && other_left > 0)
+        fail($sformatf("single entries: word %0d took entries %0d and %0d in a row while word %0d still had %0d listed (order%s)",
+                       order[i], i, i + 1, other, other_left, order_text));
+      if (order[i] == wa) taken_a++;
+      else taken_b++;
+    end
+    if (na != 3 || nb != 3)
+      fail($sformatf("single entries: words %0d and %0d took %0d and %0d of 6 freed entries, expected 3 and 3", wa, wb, na, nb));
     release_all();
     for (int e = 0; e < 4; e++) eng_hold[e] = 0;
     wait_drain(3000, "single entries");
