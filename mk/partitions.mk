@@ -42,7 +42,7 @@ $(1)-synth:
 
 $(1)-floorplan: $(1)-synth
 	$(FOIL_STAGE) $$($(1)_STAMPS)/floorplan \
-		"$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$(addprefix flow/common/,pdn.tcl place_macro.tcl scan_swap.tcl) flow/$(2)/macro_place.tcl" \
+		"$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$(addprefix flow/common/,pdn.tcl place_macro.tcl scan_swap.tcl tie_share.tcl) flow/$(2)/macro_place.tcl $$(wildcard flow/$(2)/post_floorplan.tcl)" \
 		"$$(call section_$(1),FLOORPLAN)" "$$($(1)_RESULTS)/2_floorplan.odb" \
 		$$($(1)_FLOW) do-floorplan
 

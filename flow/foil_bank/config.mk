@@ -16,11 +16,19 @@ export PLACE_DENSITY = 0.62
 
 include $(FOIL_ROOT)/flow/common/partition.mk
 
+# The register files' constant pins share their tie cells after the scan swap.
+export POST_FLOORPLAN_TCL = $(FOIL_FLOW)/post_floorplan.tcl
+
 # PLACEMENT
 # Scan: 20 chains on clk_core.
 export FOIL_SCAN_CHAINS = clk_core 0 19
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FOIL_FLOW)/eco_space.tcl
 export PRE_DETAIL_PLACE_TCL = $(FOIL_FLOW)/eco_padding.tcl
+
+# One free site on each side of every cell in legalization, the tree and global routing. The
+# first route stalled on M2 pin access where the tree moved clock gates and their buffers into
+# the side-flop clusters in front of the wait queues (95% of the area in a 9 by 18 um bin).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FOIL_FLOW)/route_layers.tcl
