@@ -14,3 +14,31 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 close $saved
+
+# LONG PORT NETS
+# Input port buffers drive nets of up to 230 um to the far partitions, and repair leaves the
+# port buffers at their first size, so a BUFx2 reached 361 ps of slew at the slow corner. Each
+# port buffer whose net spans over 100 um takes a BUFx6f, which the tree's legalization places.
+set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^input\d+$} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {($x1 - $x0) + ($y1 - $y0) > 100 * [$block getDbUnitsPerMicron]} {
+    $inst swapMaster $port_buffer_master
+    incr resized
+  }
+}
+utl::info FLW 971 "Long port nets: $resized input port buffers resized to BUFx6f."
