@@ -486,7 +486,7 @@ Floorplan
 ---------
 
 This is the first cut. The outline is recomputed at the first synthesis, and the die outline
-joins the locked limits at RTL freeze.
+is stated at RTL freeze.
 
 Sizes. A bank holds 20,000 cells and four macros: two 32x46 count stores of 6.08 x 16.8 um and
 two 64x64 wait queues of 8.36 x 28.0 um, 672 um2 in all. At 53% utilization the first cut is a
@@ -570,8 +570,8 @@ the height from two banks and the middle channel:
 The east side of the bank 1 and 3 column then has 61 um to the tag partition, which abuts the
 east edge: the 12 um channel and a strip of top logic, so the gap is not a plain channel. The
 keep-out lies at x 98.50 to 118.53 um and y 146.88 to 167.13 um. This outline comes from run
-foil-final-1 in the run table. It joins the locked limits at RTL freeze, which has not been
-declared yet.
+foil-final-1 in the run table. The frozen RTL (RTL freeze) keeps the bank's die, since its
+synthesis moved by 47 cells, so this is the outline at the freeze: 325.512 x 209.25 um, 68,113 um2.
 
 Power
 -----
@@ -656,6 +656,17 @@ about 4 x 29,067 + 7,176 + 4,086 = 127,500 cells, the nearest to 108,000 that th
 gives, so ``N_LOCK`` is 48. At the rated load a bank holds about 29 lock entries, which leaves
 room. The estimates above are corrected to these counts. No logic is added to reach a size and no
 function is cut. ``N_LOCK`` is reported in ``CONFIG``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e6938b``. The last change before the freeze made a refused retry
+keep its turn (Wake-pending vector), after the bench found a marked quad refused at every freed
+lock entry. At the freeze the bank synthesizes to 29,020 cells (run bank-synth-3), the tag
+partition to 7,515 and the top's own logic to 4,086, which gives 4 x 29,020 + 7,515 + 4,086 =
+127,681 cells. A later change to rtl/ needs a reason from a sign-off report, a review finding or
+a failing test, named in its commit. The next stepping's change is made as an ECO on the frozen
+netlist, not in rtl/.
 
 ECO of the next stepping
 ------------------------
