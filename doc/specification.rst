@@ -543,7 +543,10 @@ The outline follows from the banks. Its height is two banks and the middle chann
   beside the tag partition, and AXI4-Lite, clocks, resets and scan on the south edge.
 
 Outline at the first full pass. The first synthesis made the bank 29,067 cells at N_LOCK = 48,
-and at 53% beside its macros and their row halos its die is 91.422 x 97.47 um. The tag partition
+and at 53% beside its macros and their row halos its die is 91.422 x 97.47 um. At the freeze its
+standard cells take 3,670.1 um2, and the scan swap adds 4,316 x 0.0729 = 314.6 um2. At 53% that
+is 7,518 um2, and with the macros and their row halos (947 um2) 8,465 um2 of core, within 0.5% of
+the 89.262 x 95.31 um core (8,508 um2) inside a 1.08 um margin. The tag partition
 is 43.146 x 97.2 um, its height set by the column of four macros. The spine's centre must lie at
 W/3 with bank 0 on the west core edge, so the width follows from the bank column west of it, and
 the height from two banks and the middle channel:
