@@ -116,8 +116,50 @@ room in front of lane 1's wait queue, where the ECO region below it pushes the l
 and a density limit on the bins beside the macros' pin edges through the tree and its hold
 repair, not only in global placement.
 
-The pass was still running when this record was written. Its chain (``make bank-gds`` then
-``make bank-views``) writes the GDS and the views from the final database when it ends. Until
-then ``build/foil_bank/views`` holds views written from the second global route
-(``make bank-views VIEW_STAGE=5_1_grt``, placement parasitics), with the new outline of
-91.422 x 97.47 um, so that the top can be placed on the present bank.
+The second pass was stopped at the end of that session, before it finished.
+
+Third pass: routed clean
+------------------------
+
+The frozen RTL (``2e6938b``) gave 29,020 cells with 4,316 flops (run bank-synth-3). The die,
+the macros and the pins stay as they were. Two changes to the floorplan and legalization take
+out the crowding that the first two passes showed:
+
+- The register files' constant pins (write masks and unused data bits, 332 pins) had a tie
+  cell each, in the rows in front of the pin edges. They now share 24 tie cells, 16 pins to
+  one, taken in order along the edge (flow/common/tie_share.tcl).
+- Legalization, the tree and global routing keep one free site on each side of every cell
+  (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``), so the clock gates and buffers that the tree
+  moves into the side-flop clusters spread out instead of filling the rows.
+
+Counted in 9 um bins after the tree, the densest bin fell from 95% to 84%. Global routing
+then used M2 60% and M3 58% of their reduced room with no overflow, and detailed routing
+converged:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 11924.
+    [INFO DRT-0199]   Number of violations = 2085.
+    [INFO DRT-0199]   Number of violations = 1611.
+    [INFO DRT-0199]   Number of violations = 81.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing took 1 h 55 min on 8 threads (peak 14.8 GB). The flow's final report reads
+setup -6.7 ps at the slow corner (TNS -46.7 ps) from lane 1's count store to
+``wake_mark[20]``, the count loop, and 5,083 um2 (60%) with 2,294 hold buffers, 1,832 of
+them on scan-in pins. Sign-off's figures are in the sign-off record of this run.
+
+.. image:: images/foil_bank_final.png
+
+Two other runs from the same synthesis were compared up to global route and stopped once this
+one converged:
+
+- Padding in global placement as well (one site, placement density 0.70): 2,178 hold
+  buffers, the same layer use within 2.5 points, and a first detailed pass of 11,528 faults.
+- Hold repair allowed to use the platform's hold buffers HB1xp67 to HB4xp67, which the
+  platform bars with the other fractional-drive cells: 326 hold cells in place of 2,294, for
+  42 um2 more area and the same layer use. It is the lever if a later pass needs fewer cells
+  in the lanes.

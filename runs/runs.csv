@@ -38,3 +38,9 @@ foil-final-1,2026-12-24,foil,77788ee,6 GDS,37.6,0.0,13.9,0,0,,,"final views (ban
 foil-signoff-1,2026-12-24,foil,f94a8a3,whole sign-off,37.6,0.0,13.9,,,,,"slack 30 of 30 (func SS setup +37.6 at eng2_grant_ready, FF hold +13.9); structure fails on AXI bits without a function (listed since); electrical slew 361 ps at the scan_in[69] port buffer; drc and lvs cannot run without the bank GDS"
 foil-flat-1,2026-12-24,foil,1553501,flat timing (bank as a stub),-0.1,-0.1,8.5,,,,,"top and tag partition flat from their sign-off runs, bank as port-only stub since it has no sign-off run; func SS eng2_grant_ready to the tag queue read pointer; make flat-timing itself fails on the bank's missing files"
 foil-ci-4,2026-12-24,foil,f4f4262,3_5 detailed placement (CI),144.0,0.0,11.8,,,728.0,,"CI in a fresh clone on the partitions' global-placement views, RTL 58ab1b3: 4086 cells at synthesis, 4932 placed, 1004 flops, 15.5% SLVT; worst setup path rst_core_n to its synchronizer under the reset bound; CI failed only on the floorplan check's false open of chains 89 and 90, fixed in f94a8a3"
+bank-synth-3,2026-12-24,foil_bank,2e6938b,1 synthesis,,,,,,3670.1,,"RTL freeze: 29020 cells, 4316 flops (DFFHQNx1), 336 ICGx1, 4 macros"
+bank-route-3,2026-12-24,foil_bank,24aa01e,6 GDS,-6.7,-46.7,,0,0,5083,60%,"shared tie cells (24 for 332 macro pins) and one free site beside every cell; densest 9 um bin after the tree 84% (95% before); detailed route 11924 2085 1611 81 6 6 0 in 1 h 55 min on 8 threads; 0 antenna; flow figures at SS, worst path lane 1 count store to wake_mark[20]; 2294 hold buffers"
+bank-grt-3b,2026-12-24,foil_bank,24aa01e,5_2 detailed route (stopped),-0.3,-0.3,,0,11528,5076,60%,"as bank-route-3 with one site of padding in global placement at density 0.70; 2178 hold buffers; stopped after the first detailed pass once bank-route-3 converged"
+bank-grt-3c,2026-12-24,foil_bank,24aa01e,5_2 detailed route (stopped),-4.7,-39.5,,0,,5125,60%,"as bank-route-3 with hold repair allowed the platform's HB1xp67 to HB4xp67: 326 hold cells in place of 2294; stopped in the first detailed pass once bank-route-3 converged"
+tag-signoff-2,2026-12-24,foil_tag,22447c1,sign-off (whole),33.7,0.0,7.5,0,0,1258.8,32.3%,"signoff run whole with --record: 27 checks pass; record failed only because its pending row still stood (row removed, figures committed in runs/signoff.csv); 32.2 mW"
+foil-trial-cts-1,2026-12-24,foil,22447c1,4_1 clock tree,,,,,,,,"top on the bank's global-route views of bank-route-3: 64 input port buffers on nets over 100 um resized to BUFx6f before the tree; 1380 hold buffers"
