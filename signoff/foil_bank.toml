@@ -51,11 +51,6 @@ stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis; the RTL ties scan_out low"
 
 [[allow]]
-what = "constant_output"
-names = ["gnt_data[21]"]
-reason = "slot[6] of the grant handle is always 0 at N_LOCK = 48; the 7-bit slot field keeps one handle format for up to 96 lock entries"
-
-[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "declared on every level with the scan ports; the partition has no synchronizer or clock mux for it to bypass, since its reset comes registered from the top and its clock gates take scan_en"
