@@ -47,3 +47,4 @@ foil-trial-cts-1,2026-12-24,foil,22447c1,4_1 clock tree,,,,,,,,"top on the bank'
 bank-signoff-1,2026-12-24,foil_bank,dc22dd4,sign-off (whole),-6.7,-46.7,6.1,0,0,4376.5,51.4%,"signoff run whole with --record, func and shift at SS and FF: 22 checks pass (drc, lvs, equiv, gatesim, bench, coverage, mutants, electrical, power); fail slack (setup -6.7 ps, count store to wake_mark[20]), clocks (5 clock pins 73 ps at TT against 60), ir (2.69% VDD at lane 1's count store against 1%), structure (an allowance matching nothing, since removed) and routing (its pending row, since removed); hold +6.1 ps at FF; 39.5 mW"
 tag-signoff-3,2026-12-24,foil_tag,cfa3c05,sign-off (whole),33.7,0.0,7.5,0,0,1258.8,32.3%,"SIGNOFF PASS foil_tag: 28 checks pass, record within 2% of runs/signoff.csv"
 foil-final-2,2026-12-24,foil,10bf4ff,6 GDS,,,,0,0,,,"top on the final bank views (bank-route-3) and the tag partition's views; 68 input port buffers on nets over 100 um resized to BUFx6f; 1514 hold buffers; detailed route clean; GDS merged with both partitions' GDS; no whole sign-off run yet"
+foil-quick-2,2026-12-24,foil,e399402,sign-off (slack and electrical only),70.2,,-3.4,,,,,"signoff --only slack,electrical,structure on foil-final-2: setup +70.2 ps at SS; hold -3.4 ps at SS, scan_in[85] to u_tag/scan_in[5]; one pin 408 ps slew at SS; structure not reported"

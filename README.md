@@ -8,15 +8,15 @@ slave; four hardened `foil_bank` partitions keep the pending counts, wait lists 
 and one `foil_tag` partition carries the grant queues and the engine ports. The design is
 specified in doc/ (specification, interface note, design review, integration notes).
 
-![Top level after detailed routing, run foil-final-1](runs/images/foil_final_route.png)
+![Top level after detailed routing, run foil-final-2](runs/images/foil_final_route.png)
 
-The picture is the top of run foil-final-1, routed on the partitions' views. The banks are
-drawn as their abstracts; the bank's own layout is not finished (see Open).
+The picture is the top of run foil-final-2, routed on the partitions' final views.
 
-**Status: not signed off.** No level has SIGNOFF PASS yet. The figures below come from the runs
-named in the table; runs/runs.csv gives each run's commit. The partitions' runs use the RTL of
-commit `58ab1b3` (bank RTL unchanged since `8d81c6b`); the bench, coverage and mutant figures are
-from commit `a2e0ff8`.
+**Status: foil_tag signed off (SIGNOFF PASS, run tag-signoff-3); foil_bank and foil not signed
+off.** RTL freeze is declared at commit `2e6938b` (Kriens-FOIL specification, RTL freeze). The
+figures below come from the runs named in the table; runs/runs.csv gives each run's commit, and
+runs/signoff.csv the recorded sign-off figures. The bank's and the top's latest figures are from
+commits `dc22dd4` (bank-signoff-1) and `10bf4ff` (foil-final-2).
 
 ## Targets and results
 
@@ -58,26 +58,21 @@ from commit `a2e0ff8`.
 
 Every open sign-off item stands in signoff/pending with its figure and run. In short:
 
-- foil_bank has no routed layout. Detailed routing did not converge in time (2,347 and then
-  2,103 faults after two passes), because the cells in front of lane 1's wait queue fill 95% of
-  their area. The next floorplan needs room and a density limit beside the register files. So the
-  bank has no GDS, no final views and no whole sign-off run, and the top's DRC, LVS and flat
-  timing wait for it.
-- foil_tag: its record row needs a whole run with `--record`.
-- foil: four pins over the slew limit at SS behind the scan port buffers; DRC, LVS and the levels
-  check wait for the bank; flat timing with the bank as a stub reads -0.1 ps at SS on the
-  engine-port path. The top's first whole sign-off run was stopped after slack, structure,
-  crossings, electrical, grid, placement and equivalence; bench on netlists, power, IR and the
-  remaining checks have not been judged at the top yet.
-- A weakness found by the bench: with one lock entry freed at a time, the lane's retry round
-  robin moves past a marked quad whose retry was refused because the entry had just been taken,
-  so a marked quad can wait behind a neighbour's whole list while the table stays full. The
-  specification says only "round robin"; the fix (hold the pointer on a refused retry) is an RTL
-  change for before RTL freeze.
-- RTL freeze is not declared, and the ECO revision is not built.
+- foil_bank is routed clean to GDS (bank-route-3, 0 faults, 0 antenna) and its first whole
+  sign-off run (bank-signoff-1) passed 22 checks, with drc, lvs, equiv, gatesim, bench,
+  coverage and mutants. It misses setup by 6.7 ps at SS in the count loop, five clock pins
+  at 73 ps of slew at TT against 60, and IR drop (2.69% against 1%) at lane 1's count store.
+  The setup miss is for a scripted ECO on the routed database; the IR miss needs more of the
+  bank's M6 supply pins or straps over the register files.
+- foil: rebuilt on the final bank views and routed clean with both partitions' GDS merged
+  (foil-final-2). Only slack and electrical have been run on it (foil-quick-2): setup +70.2 ps
+  at SS, hold -3.4 ps on one scan port path into the tag partition, and one pin at 408 ps of
+  slew against 320. The top's whole sign-off run, its drc and lvs, and flat timing on the final
+  layouts have not been run.
+- The retry fairness check covers one pair of quads only (see signoff/pending).
 - The locked cell counts (foil 20,000, foil_bank 40,000, foil_tag 36,000) are twice the
   requirements' estimates; sign-off's size check allows 1.5 times them.
-- CI takes about 50 minutes (mutants and coverage on three levels), against an aim of 20.
+- The ECO revision is not built. CI takes about 50 minutes, against an aim of 20.
 
 ## Building and testing
 
