@@ -36,6 +36,9 @@ commits `dc22dd4` (bank-signoff-1) and `10bf4ff` (foil-final-2).
 | mutants, top / bank / tag | 26 of 30 and 14 of 20 | 29/30 and 20/20; 27/30 and 16/20; 27/30 and 18/20 | signoff --only mutants |
 | foil_tag timing, signed-off extraction | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF, both modes | tag-signoff-1 |
 | foil_tag IR drop | 1% | 0.76% | tag-signoff-1 |
+| foil_bank timing, signed-off extraction | slack >= 0 | setup -6.7 ps at SS (14 endpoints), hold +6.1 ps at FF | bank-signoff-1 |
+| foil_bank IR drop | 1% | 2.69% | bank-signoff-1 |
+| foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-3 |
 | foil timing on the partition views | slack >= 0 | setup +37.6 ps at SS, hold +13.9 ps at FF, both modes | foil-signoff-1 |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | scripts/check_targets |
 | SLVT share | 32% of cells | 7.7% over the design | scripts/check_targets |
