@@ -67,9 +67,12 @@ $(FOIL_BUILD)/routed.odb: $(FOIL_BUILD)/cts.odb
 	$(FOIL_ORFS) route
 	cp $(FOIL_RESULTS)/5_route.odb $@
 
-# Fill, extraction, the final report and the GDS with the partitions' layouts merged in
+# Fill, extraction, the final report and the GDS with the partitions' layouts merged in. The
+# flow makes its layout tech file once, with the LEFs of that time, and the merge places a
+# mirrored partition by that LEF's size: so it is made again with the current views.
 $(FOIL_BUILD)/final.gds: $(FOIL_BUILD)/routed.odb
 	$(FOIL_ORFS) clean_finish
+	rm -f $(FOIL_BUILD)/objects/asap7/foil/base/klayout.lyt
 	$(FOIL_ORFS) finish
 	cp $(FOIL_RESULTS)/6_final.gds $@
 
