@@ -21,10 +21,13 @@ TAG_RESULTS = $(call partition_results,foil_tag)
 # its own and the shared sections of the configuration files. The flow's dates are not used.
 FOIL_STAGE = flow/common/stage.sh
 
-# $(1) short name, $(2) design
+# $(1) short name, $(2) design, $(3) the flow variant whose final database is the partition's:
+# eco after a timing ECO on the routed database, base without one
 define partition_stages
 $(1)_FLOW = $$(call partition_flow,$(2))
 $(1)_RESULTS = $(BUILD)/$(2)/results/asap7/$(2)/base
+$(1)_ECO = $(BUILD)/$(2)/results/asap7/$(2)/eco
+$(1)_VARIANT = $(3)
 $(1)_STAMPS = $(BUILD)/$(2)/stamps
 $(1)_CONFIGS = flow/common/partition.mk flow/$(2)/config.mk
 $(1)_SDC = constraints/$(2).func.sdc
@@ -42,7 +45,7 @@ $(1)-synth:
 
 $(1)-floorplan: $(1)-synth
 	$(FOIL_STAGE) $$($(1)_STAMPS)/floorplan \
-		"$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$(addprefix flow/common/,pdn.tcl place_macro.tcl scan_swap.tcl tie_share.tcl) flow/$(2)/macro_place.tcl $$(wildcard flow/$(2)/post_floorplan.tcl)" \
+		"$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$(addprefix flow/common/,pdn.tcl place_macro.tcl scan_swap.tcl tie_share.tcl) flow/$(2)/macro_place.tcl $$(wildcard flow/$(2)/post_floorplan.tcl flow/$(2)/pdn.tcl)" \
 		"$$(call section_$(1),FLOORPLAN)" "$$($(1)_RESULTS)/2_floorplan.odb" \
 		$$($(1)_FLOW) do-floorplan
 
@@ -61,7 +64,7 @@ $(1)-place: $(1)-floorplan
 
 $(1)-cts: $(1)-place
 	$(FOIL_STAGE) $$($(1)_STAMPS)/cts \
-		"$$($(1)_RESULTS)/3_place.odb $$($(1)_SDC) $$(addprefix flow/common/,asap7_rc.tcl pre_cts.tcl post_cts.tcl supplies.tcl)" \
+		"$$($(1)_RESULTS)/3_place.odb $$($(1)_SDC) $$(addprefix flow/common/,asap7_rc.tcl pre_cts.tcl post_cts.tcl supplies.tcl) $$(wildcard flow/$(2)/post_cts.tcl)" \
 		"$$(call section_$(1),CLOCK_TREE)" "$$($(1)_RESULTS)/4_cts.odb" \
 		$$($(1)_FLOW) do-cts
 
@@ -92,15 +95,38 @@ $(1)-gds: $(1)-final
 		"$$(call section_$(1),FINISHING)" "$$($(1)_RESULTS)/6_final.gds" \
 		$$($(1)_FLOW) do-gds
 
+# Timing ECO on the routed database, in the flow variant eco: slew, setup and hold repaired on
+# the extracted parasitics, new and resized cells legalized, their nets routed again
+.PHONY: $(1)-eco $(1)-eco-gds
+$(1)-eco: $(1)-final
+	$(FOIL_STAGE) $$($(1)_STAMPS)/eco \
+		"$$(addprefix $$($(1)_RESULTS)/6_final.,odb spef sdc) $$($(1)_SDC) flow/common/eco.tcl flow/common/asap7_rc.tcl" \
+		"$$(call section_$(1),FINISHING) $$(foreach file,$$($(1)_CONFIGS),$$(file):PLACEMENT $$(file):CLOCK_TREE)" \
+		"$$(addprefix $$($(1)_ECO)/6_final.,odb def v spef sdc)" \
+		$$($(1)_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		FOIL_ECO_FROM=$(CURDIR)/$$($(1)_RESULTS)
+
+$(1)-eco-gds: $(1)-eco
+	$(FOIL_STAGE) $$($(1)_STAMPS)/eco_gds \
+		"$$($(1)_ECO)/6_final.def" \
+		"$$(call section_$(1),FINISHING)" "$$($(1)_ECO)/6_final.gds" \
+		$$($(1)_FLOW) FLOW_VARIANT=eco do-gds
+
+# The partition's own final GDS, in its variant
+.PHONY: $(1)-layout
+$(1)-layout: $$(if $$(filter eco,$(3)),$(1)-eco-gds,$(1)-gds)
+
 # VIEWS FOR THE TOP
-# One session for each corner, from the SDC without drivers, in build/NAME/views.
+# One session for each corner, from the SDC without drivers, in build/NAME/views. The final
+# database is the partition's variant's.
+$(1)_VIEW_RESULTS = $(BUILD)/$(2)/results/asap7/$(2)/$$(if $$(filter 6_final,$$(VIEW_STAGE)),$(3),base)
 .PHONY: $(1)-views
-$(1)-views: $$(if $$(filter 6_final,$$(VIEW_STAGE)),$(1)-final)
+$(1)-views: $$(if $$(filter 6_final,$$(VIEW_STAGE)),$(1)-layout)
 	for corner in slow fast typical; do \
-		$(FOIL_STAGE) $$($(1)_STAMPS)/views_$$(VIEW_STAGE)_$$$$corner \
-			"$$($(1)_RESULTS)/$$(VIEW_STAGE).odb $$(wildcard $$($(1)_RESULTS)/$$(VIEW_STAGE).spef) $$($(1)_SDC) flow/common/write_views.tcl flow/common/asap7_rc.tcl" \
+		$(FOIL_STAGE) $$($(1)_STAMPS)/views_$$(notdir $$($(1)_VIEW_RESULTS))_$$(VIEW_STAGE)_$$$$corner \
+			"$$($(1)_VIEW_RESULTS)/$$(VIEW_STAGE).odb $$(wildcard $$($(1)_VIEW_RESULTS)/$$(VIEW_STAGE).spef) $$($(1)_SDC) flow/common/write_views.tcl flow/common/asap7_rc.tcl" \
 			"$$($(1)_SECTIONS)" "$(BUILD)/$(2)/views/$(2)_$$$$corner.lib $(BUILD)/$(2)/views/$(2).lef" \
-			$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+			$$($(1)_FLOW) FLOW_VARIANT=$$(notdir $$($(1)_VIEW_RESULTS)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
 			CORNERS=$$$$corner FOIL_VIEW_STAGE=$$(VIEW_STAGE) FOIL_VIEW_DIR=$(CURDIR)/$(BUILD)/$(2)/views || exit 1; \
 	done
 endef
@@ -108,8 +134,9 @@ endef
 # The views come from the final database unless a stage is named.
 VIEW_STAGE ?= 6_final
 
-$(eval $(call partition_stages,bank,foil_bank))
-$(eval $(call partition_stages,tag,foil_tag))
+# The bank closes by ECO; the tag signed off without one.
+$(eval $(call partition_stages,bank,foil_bank,eco))
+$(eval $(call partition_stages,tag,foil_tag,base))
 
 # CHECKS
 # STAGE picks the database: 3_3_place_gp after global placement, 3_place after detailed.

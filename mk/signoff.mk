@@ -12,8 +12,9 @@ SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 SIGNOFF_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/base
+SIGNOFF_BANK_FINAL := $(BUILD)/foil_bank/results/asap7/foil_bank/eco
 SIGNOFF_TAG := $(BUILD)/foil_tag/results/asap7/foil_tag/base
-SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/base
+SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/eco
 
 # A step's command runs in a subshell, and its status goes to a file, so make goes on.
 define signoff_step
@@ -34,16 +35,16 @@ signoff-start:
 
 # BUILDS
 # The partitions' stages redo only what changed; their views for the top come from the
-# final databases.
+# final databases, the bank's after its ECO.
 .PHONY: signoff-build-bank signoff-build-tag signoff-build-top
 signoff-build-bank:
-	$(call signoff_step,build/foil_bank,$(SIGNOFF_MAKE) -j1 bank-gds && $(SIGNOFF_MAKE) -j1 bank-views VIEW_STAGE=6_final)
+	$(call signoff_step,build/foil_bank,$(SIGNOFF_MAKE) -j1 bank-layout && $(SIGNOFF_MAKE) -j1 bank-views VIEW_STAGE=6_final)
 
 signoff-build-tag:
-	$(call signoff_step,build/foil_tag,$(SIGNOFF_MAKE) -j1 tag-gds && $(SIGNOFF_MAKE) -j1 tag-views VIEW_STAGE=6_final)
+	$(call signoff_step,build/foil_tag,$(SIGNOFF_MAKE) -j1 tag-layout && $(SIGNOFF_MAKE) -j1 tag-views VIEW_STAGE=6_final)
 
 signoff-build-top: signoff-build-bank signoff-build-tag
-	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-final)
+	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-eco)
 
 # SIGN-OFF COMMAND
 # The top's check of levels reads the partitions' own runs, so they go first.
@@ -65,7 +66,7 @@ signoff-fourstate:
 
 signoff-scan-bank: signoff-build-bank
 	$(call signoff_step,scan_shift_sim/foil_bank,scripts/scan_shift_sim foil_bank \
-		--netlist $(SIGNOFF_BANK)/6_final.odb --out $(BUILD)/checks/scan_foil_bank)
+		--netlist $(SIGNOFF_BANK_FINAL)/6_final.odb --out $(BUILD)/checks/scan_foil_bank)
 
 signoff-scan-tag: signoff-build-tag
 	$(call signoff_step,scan_shift_sim/foil_tag,scripts/scan_shift_sim foil_tag \
@@ -75,7 +76,7 @@ signoff-scan-tag: signoff-build-tag
 signoff-scan-top: signoff-build-top
 	$(call signoff_step,scan_shift_sim/foil,scripts/scan_shift_sim foil \
 		--netlist $(SIGNOFF_TOP)/6_final.odb \
-		--partition foil_bank $(SIGNOFF_BANK)/6_final.odb $(SIGNOFF_BANK)/scan_chains.tsv \
+		--partition foil_bank $(SIGNOFF_BANK_FINAL)/6_final.odb $(SIGNOFF_BANK)/scan_chains.tsv \
 		--partition foil_tag $(SIGNOFF_TAG)/6_final.odb $(SIGNOFF_TAG)/scan_chains.tsv \
 		--out $(BUILD)/checks/scan_foil)
 
@@ -85,7 +86,7 @@ signoff-flat-timing: signoff-run-top
 
 signoff-targets: signoff-build-top
 	$(call signoff_step,check_targets,scripts/check_targets \
-		--level foil_bank $(SIGNOFF_BANK)/6_final.odb --level foil_tag $(SIGNOFF_TAG)/6_final.odb \
+		--level foil_bank $(SIGNOFF_BANK_FINAL)/6_final.odb --level foil_tag $(SIGNOFF_TAG)/6_final.odb \
 		--level foil $(SIGNOFF_TOP)/6_final.odb --out $(BUILD)/checks/targets)
 
 # The keep-out and channels on the routed top, utilization where the partitions' placement starts

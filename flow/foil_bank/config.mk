@@ -16,8 +16,10 @@ export PLACE_DENSITY = 0.62
 
 include $(FOIL_ROOT)/flow/common/partition.mk
 
-# The register files' constant pins share their tie cells after the scan swap.
+# The register files' constant pins share their tie cells after the scan swap, and the files
+# get M5 straps of their own.
 export POST_FLOORPLAN_TCL = $(FOIL_FLOW)/post_floorplan.tcl
+export PDN_TCL = $(FOIL_FLOW)/pdn.tcl
 
 # PLACEMENT
 # Scan: 20 chains on clk_core.
@@ -29,6 +31,13 @@ export PRE_DETAIL_PLACE_TCL = $(FOIL_FLOW)/eco_padding.tcl
 # first route stalled on M2 pin access where the tree moved clock gates and their buffers into
 # the side-flop clusters in front of the wait queues (95% of the area in a 9 by 18 um bin).
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# CLOCK TREE
+# Register files on clock buffers of their own
+export POST_CTS_TCL = $(FOIL_FLOW)/post_cts.tcl
+# bank-signoff-1 missed setup by 6.7 ps in the count loop, where the flow's own report read
+# slack of its own; repair aims 20 ps past it.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FOIL_FLOW)/route_layers.tcl

@@ -1,0 +1,147 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Reads the final database of the base run (FOIL_ECO_FROM) with its extracted parasitics at
+# both corners, repairs slew, setup and hold there, moves only new and resized cells, reroutes
+# only the nets whose pins changed, and writes the variant's final database, DEF, netlist and
+# SPEF. Run by the flow's 'run' target with FLOW_VARIANT=eco, so RESULTS_DIR is the variant's.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set from $::env(FOIL_ECO_FROM)
+read_db $from/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FOIL_SDC)
+set_propagated_clock [all_clocks]
+# one SPEF for each corner: read once, it times the first corner only
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $from/6_final.spef
+}
+
+proc ::foil_eco_report {when} {
+  utl::info FLW 981 "ECO $when:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  utl::info FLW 982 "ECO $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+foil_eco_report before
+
+set block [ord::get_db_block]
+
+# FILLERS OUT
+proc ::foil_eco_margin {name} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : 0}
+}
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# LOCK
+# Cells in place now stay where they are; legalization moves only new and resized ones.
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# REPAIR
+# The extracted parasitics stay on every net that repair leaves alone.
+repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
+repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap
+repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] \
+  -allow_setup_violations
+# the flow's free sites beside each cell, for pin access
+set pad [foil_eco_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
+set_placement_padding -global -left $pad -right $pad
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# New cells have no wires; every net on a new, resized or moved cell loses its wires, and the
+# incremental global route and the detailed router redo only those.
+set touched 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} continue
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+utl::info FLW 983 "ECO: $added cells added, wires of $touched more nets removed, $open nets to route."
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+# A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
+# wires were kept. The error names the pin only in the log: that net loses its wires too, and
+# the router starts again.
+set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
+set cleared {}
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+    break
+  }
+  set pins {}
+  if {[file exists $log]} {
+    set channel [open $log r]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+  }
+  set removed 0
+  foreach {-> pin} $pins {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
+    lappend cleared [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
+    incr removed
+  }
+  if {$round > 5 || $removed == 0} {
+    utl::error FLW 984 "ECO detailed route stopped: $error"
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+file copy -force $from/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+foil_eco_report after
