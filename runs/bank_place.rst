@@ -1,7 +1,7 @@
 Placement of the bank partition
 ===============================
 
-We placed ``foil_bank`` (N_LOCK = 64) through detailed placement at 94.608 x 100.71 um. Lane 0's
+``foil_bank`` (N_LOCK = 64) was placed through detailed placement at 94.608 x 100.71 um. Lane 0's
 wait queue and count store stand on the west edge and lane 1's on the east edge, at the north
 end, pins facing the middle. The pins lie on the south edge in its western 55%. The scan swap
 and stitch ran in the flow: 4,736 flops on 20 chains of 236 or 237 in the fourth run. A partial blockage (40%)

@@ -1,7 +1,7 @@
 First full pass of the bank partition
 =====================================
 
-We took ``foil_bank`` from synthesis towards GDS with N_LOCK = 48, 21-bit intake fragments and
+This pass took ``foil_bank`` from synthesis towards GDS with N_LOCK = 48, 21-bit intake fragments and
 the 42-bit debug answer (RTL 8d81c6b), on 8 threads.
 
 Floorplan
@@ -61,7 +61,7 @@ Detailed routing did not converge at a useful rate::
     [INFO DRT-0267] cpu time = 03:33:51, elapsed time = 00:32:18
 
 The first pass took 20 minutes and the second 32; the third stood at 2,347 faults after
-30 minutes more, when we stopped it (90 minutes in all). Most faults were end-of-line and
+30 minutes more, when the run was stopped (90 minutes in all). Most faults were end-of-line and
 spacing on M2 and M3. Global routing had left those two layers half full and M6 nearly
 empty, so the detailed router worked on the layers that also carry every pin access. The tag
 partition, with M2 at 36% and M3 at 42%, routed clean in four passes. In the bank the first

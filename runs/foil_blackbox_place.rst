@@ -1,7 +1,7 @@
 Top placement with the partitions as black boxes
 ================================================
 
-We placed the top before the partitions had abstracts, to prove the floorplan scripts on the
+The top was placed before the partitions had abstracts, to prove the floorplan scripts on the
 real top RTL. Each partition was a black box of the size that its flow configuration gives
 (foil_bank 72.036 x 76.95 um, foil_tag 58.968 x 97.2 um), with its RTL ports as pins and no
 timing arcs. The bank's pins sat on its south edge in the western 40%, as the bank flow places

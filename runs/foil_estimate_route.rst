@@ -1,11 +1,11 @@
 Top to GDS on estimated partition views
 =======================================
 
-We took the top through the clock tree, routing and the GDS on the partitions' views from their
+This run took the top through the clock tree, routing and the GDS on the partitions' views from their
 placement (bank 94.608 x 100.71 um, tag partition 42.876 x 96.66 um), so that the run on the
 final views only repeats known steps. Every figure here is an estimate. Those views were written
 with ideal clocks, so their ``clk_core`` pin carried the whole flop load (1,448 fF) and a clock
-latency of 78 ps. We took a run-time copy with 3 fF on that pin and left the latency as written,
+latency of 78 ps. The run used a run-time copy with 3 fF on that pin and left the latency as written,
 since the views' timing arcs hold no more than that.
 
 .. image:: images/foil_estimate_route.png
@@ -80,7 +80,7 @@ banks 1 and 3 (x 143 to 148 um), where the banks' pins meet the wires to the tag
     M6              490873         23646            4.82%             1 /  0 /  2
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Every layer was under 10% used, so we lowered the layer adjustment from the platform's 25% to
+Every layer was under 10% used, so the layer adjustment was lowered from the platform's 25% to
 15%, set before global route so that placement is unchanged. Setting it through FASTROUTE_TCL
 did nothing, since the floorplan stores that value in the database.
 

@@ -1,7 +1,7 @@
 Top placement on the partitions' placed views
 =============================================
 
-We placed the top on views of both partitions taken from their global placement, as CI makes
+The top was placed on views of both partitions taken from their global placement, as CI makes
 them, so every figure here is an estimate. The bank had grown to 31,842 cells, and its view is
 94.608 x 100.71 um. The tag partition's view is 42.876 x 96.66 um. The bank instances were taken
 without their N_LOCK override, since a hardened block takes no parameter and synthesis stops on

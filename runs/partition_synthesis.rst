@@ -1,7 +1,7 @@
 First synthesis of the partitions
 =================================
 
-We synthesised both partitions at full size with the flow's Yosys script, set up for ASAP7 at
+Both partitions were synthesised at full size with the flow's Yosys script, set up for ASAP7 at
 800 MHz: no adder map, ``-noabc`` in the generic pass, the speed script for ABC, LVT, RVT and
 SLVT libraries with LVT first, the slow corner, and DFFHQx4 barred so that every flop maps to
 DFFHQNx1, which has a scan twin. The clock gates are the RTL's own ICGx1 instances, which the

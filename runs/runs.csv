@@ -48,3 +48,5 @@ bank-signoff-1,2026-12-24,foil_bank,dc22dd4,sign-off (whole),-6.7,-46.7,6.1,0,0,
 tag-signoff-3,2026-12-24,foil_tag,cfa3c05,sign-off (whole),33.7,0.0,7.5,0,0,1258.8,32.3%,"SIGNOFF PASS foil_tag: 28 checks pass, record within 2% of runs/signoff.csv"
 foil-final-2,2026-12-24,foil,10bf4ff,6 GDS,,,,0,0,,,"top on the final bank views (bank-route-3) and the tag partition's views; 68 input port buffers on nets over 100 um resized to BUFx6f; 1514 hold buffers; detailed route clean; GDS merged with both partitions' GDS; no whole sign-off run yet"
 foil-quick-2,2026-12-24,foil,e399402,sign-off (slack and electrical only),70.2,,-3.4,,,,,"signoff --only slack,electrical,structure on foil-final-2: setup +70.2 ps at SS; hold -3.4 ps at SS, scan_in[85] to u_tag/scan_in[5]; one pin 408 ps slew at SS; structure not reported"
+foil-signoff-2,2026-12-24,foil,f426482,sign-off (whole),70.2,0.0,-10.3,0,0,900.85,,"signoff run whole (no --record) on foil-final-2 with the GDS merged again (the mirrored banks had stood 3.2 um off, which lvs found): 23 checks pass, drc and lvs among them; fail hold (-10.3 ps at FF, -5.0 at TT, -3.4 at SS on scan and engine port paths into the tag partition), electrical (_4212_/A on the unbuffered test_mode net, 408 ps at SS against 320), ir (3.88% VDD at u_bank1, 4.34% VSS at u_tag, against 2%) and record; levels open; 193.0 mW"
+flat-1,2026-12-24,all,f426482,flat timing,-6.7,-186.8,-4.6,,,,,"make flat-timing on the netlists and SPEF of bank-signoff-1, tag-signoff-3 and foil-signoff-2, SS and FF in both modes: func SS setup -6.7 ps in each bank's count loop; hold -4.6 ps at FF in both modes, eng2_grant_ready into the tag partition, then engine 0's unlock data and scan ports; shift SS passes"

@@ -1,7 +1,7 @@
 Clock tree trial of the tag partition
 =====================================
 
-We ran the clock tree stage on the placed tag partition to try the tree settings
+The clock tree stage ran on the placed tag partition to try the tree settings
 before the partitions' later stages: SRAM clock pins taken off before the tree and hung on the
 register tree's nearest leaf after it, clock wires estimated on M5, the SDC read again with the
 tree built so that port budgets count from the registers' mean clock arrival, then timing

@@ -1,7 +1,7 @@
 Placement of the tag partition
 ==============================
 
-We placed ``foil_tag`` through detailed placement at 42.876 x 96.66 um, with the
+``foil_tag`` was placed through detailed placement at 42.876 x 96.66 um, with the
 four grant queues in one column, pins facing east to the engine-port logic, and a west strip for
 the bank channels' input FIFOs. The scan swap and the stitch by location ran in the flow:
 1,511 flops on 6 chains of 251 to 252 (1,519 after the RTL change below).
@@ -18,7 +18,7 @@ The placement check on ``3_place.odb`` failed::
 
 The buffers that timing-driven placement and repair add (``place*``, ``input*``, ``output*``)
 come with no supply connection. The flow runs ``global_connect`` only in its final report, so
-every database between placement and the end had open supply pins. We now run
+every database between placement and the end had open supply pins. The flow now runs
 ``global_connect`` after global placement, after detailed placement and after the tree's repair.
 The second run passed the check, and ``signoff run --early`` on ``3_place.odb`` gave
 ``SIGNOFF PARTIAL`` with lock, placement (taps), constrained, exceptions and sdc passing in both

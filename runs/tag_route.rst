@@ -1,7 +1,7 @@
 First full pass of the tag partition
 ====================================
 
-We took ``foil_tag`` from synthesis to GDS and its views in one pass, on RTL 58ab1b3. It has
+This pass took ``foil_tag`` from synthesis to GDS and its views in one pass, on RTL 58ab1b3. It has
 both changes of the tag fix: the unlock crossbar that takes either entry of an engine's port,
 and the grant queue's SRAM access decided from registered state (9b8fe31), so
 ``engN_grant_ready`` no longer reaches the SRAM's address and enables.

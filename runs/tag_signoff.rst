@@ -1,7 +1,7 @@
 Whole sign-off run of the tag partition
 =======================================
 
-We ran ``signoff run signoff/foil_tag.toml -j 4`` whole on the first routed tag partition
+``signoff run signoff/foil_tag.toml -j 4`` ran whole on the first routed tag partition
 (flow and configuration at 2413538, RTL 58ab1b3), into ``build/signoff/foil_tag``. It took
 83 minutes on a loaded machine, most of it in the bench and its gate-level runs. The verdict::
 
