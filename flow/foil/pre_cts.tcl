@@ -15,6 +15,34 @@ foreach inst [$block getInsts] {
 }
 close $saved
 
+# HELD INPUTS
+# The flow's port buffering leaves out inputs under case analysis, so test_mode drove the five
+# partitions and an inverter straight from its pin: 408 ps of slew at the slow corner against
+# 320. Each unbuffered input other than a clock gets a BUFx6f at its pin here.
+set held_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set held 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match clk* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block $held_master input_held_$held]
+  set out [odb::dbNet_create $block [$net getName]_held]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 972 "Held input [$bterm getName]: input_held_$held drives its [llength $loads] loads."
+  incr held
+}
+global_connect
+
 # LONG PORT NETS
 # Input port buffers drive nets of up to 230 um to the far partitions, and repair leaves the
 # port buffers at their first size, so a BUFx2 reached 361 ps of slew at the slow corner. Each
