@@ -18,7 +18,7 @@ close $saved
 # HELD INPUTS
 # The flow's port buffering leaves out inputs under case analysis, so test_mode drove the five
 # partitions and an inverter straight from its pin: 408 ps of slew at the slow corner against
-# 320. Each unbuffered input other than a clock gets a BUFx6f at its pin here.
+# 320. Each unbuffered input other than a clock that something reads gets a BUFx6f at its pin.
 set held_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set held 0
 foreach bterm [$block getBTerms] {
@@ -26,7 +26,8 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set buffer [odb::dbInst_create $block $held_master input_held_$held]
   set out [odb::dbNet_create $block [$net getName]_held]
   foreach load $loads {
