@@ -28,6 +28,17 @@ foil_eco_report before
 
 set block [ord::get_db_block]
 
+# NOTHING TO MEND
+# With every slack, slew and load met at both corners, the variant is the base run's layout.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  foreach suffix {odb def v spef sdc} {
+    file copy -force $from/6_final.$suffix $::env(RESULTS_DIR)/6_final.$suffix
+  }
+  utl::info FLW 980 "ECO: slack, slew and load met at every corner; the base layout stands."
+  exit
+}
+
 # FILLERS OUT
 proc ::foil_eco_margin {name} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : 0}
@@ -44,7 +55,7 @@ global_route -start_incremental
 set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -52,11 +63,24 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The extracted parasitics stay on every net that repair leaves alone.
-repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
-repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap
-repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] \
-  -allow_setup_violations
+# The extracted parasitics stay on every net that repair leaves alone. Setup is mended by a
+# change of Vt first, which keeps each cell's footprint and pins and so needs no new routing;
+# sizing and buffering follow only where that is not enough, and hold buffers only where hold
+# is missed.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -match_cell_footprint \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
+    -skip_buffer_removal
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] -allow_setup_violations
+}
 # the flow's free sites beside each cell, for pin access
 set pad [foil_eco_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
 set_placement_padding -global -left $pad -right $pad
@@ -72,7 +96,7 @@ set touched 0
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
   if {[dict exists $before $name]} {
     if {[dict get $before $name] eq $now} continue
   } else {
@@ -97,36 +121,40 @@ foreach net [$block getNets] {
 utl::info FLW 983 "ECO: $added cells added, wires of $touched more nets removed, $open nets to route."
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-# A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
-# wires were kept. The error names the pin only in the log: that net loses its wires too, and
-# the router starts again.
-set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
-set cleared {}
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
-    break
-  }
-  set pins {}
-  if {[file exists $log]} {
-    set channel [open $log r]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-  }
-  set removed 0
-  foreach {-> pin} $pins {
-    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
-    lappend cleared [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {$open == 0} {
+  utl::info FLW 987 "ECO: no net to route; the wires stand."
+} else {
+  # A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
+  # wires were kept. The error names the pin only in the log: that net loses its wires too, and
+  # the router starts again.
+  set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
+  set cleared {}
+  for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+      break
     }
-    utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
-    incr removed
-  }
-  if {$round > 5 || $removed == 0} {
-    utl::error FLW 984 "ECO detailed route stopped: $error"
+    set pins {}
+    if {[file exists $log]} {
+      set channel [open $log r]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+    }
+    set removed 0
+    foreach {-> pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
+      lappend cleared [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
+      incr removed
+    }
+    if {$round > 5 || $removed == 0} {
+      utl::error FLW 984 "ECO detailed route stopped: $error"
+    }
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
