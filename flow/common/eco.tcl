@@ -70,9 +70,31 @@ foreach inst [$block getInsts] {
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
 }
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -match_cell_footprint \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
+# Vt swap on the failing paths: RVT to LVT, LVT to SLVT
+proc ::foil_eco_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set faster [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} { return $faster }
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
+      set cell [get_name $lib_cell]
+      # registers and clock gates keep their Vt, and with it their clock timing
+      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
+      replace_cell [get_full_name $inst] $faster
+      incr swapped
+    }
+  }
+  utl::info FLW 988 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
