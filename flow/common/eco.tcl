@@ -39,38 +39,9 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
   exit
 }
 
-# FILLERS OUT
-proc ::foil_eco_margin {name} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : 0}
-}
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-global_route -start_incremental
-
-# LOCK
-# Cells in place now stay where they are; legalization moves only new and resized ones.
-set locked {}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# REPAIR
-# The extracted parasitics stay on every net that repair leaves alone. Setup is mended by a
-# change of Vt first, which keeps each cell's footprint and pins and so needs no new routing;
-# sizing and buffering follow only where that is not enough, and hold buffers only where hold
-# is missed.
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
-}
-# Vt swap on the failing paths: RVT to LVT, LVT to SLVT
+# VT SWAP
+# Before the router's callbacks are set up, so that the swapped cells keep their wires:
+# a Vt flavor has the same footprint and pins.
 proc ::foil_eco_faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
@@ -96,93 +67,128 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
   utl::info FLW 988 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
-    -skip_buffer_removal
-}
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] -allow_setup_violations
-}
-# the flow's free sites beside each cell, for pin access
-set pad [foil_eco_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
-set_placement_padding -global -left $pad -right $pad
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# REROUTE
-# New cells have no wires; every net on a new, resized or moved cell loses its wires, and the
-# incremental global route and the detailed router redo only those.
-set touched 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} continue
-  } else {
-    incr added
+# REPAIR
+# Only where the Vt swap left slack, slew or load missed: sizing, buffers and hold buffers,
+# then legalization of new and resized cells and routing of the nets on them. The extracted
+# parasitics stay on every net that repair leaves alone.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  proc ::foil_eco_margin {name} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : 0}
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  global_route -start_incremental
+
+  # LOCK
+  # Cells in place now stay where they are; legalization moves only new and resized ones.
+  set locked {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open
+
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
   }
-}
-utl::info FLW 983 "ECO: $added cells added, wires of $touched more nets removed, $open nets to route."
-global_route -end_incremental
-set_thread_count $::env(NUM_CORES)
-if {$open == 0} {
-  utl::info FLW 987 "ECO: no net to route; the wires stand."
-} else {
-  # A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
-  # wires were kept. The error names the pin only in the log: that net loses its wires too, and
-  # the router starts again.
-  set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
-  set cleared {}
-  for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
-      break
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
+      -skip_buffer_removal
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] -allow_setup_violations
+  }
+  # the flow's free sites beside each cell, for pin access
+  set pad [foil_eco_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
+  set_placement_padding -global -left $pad -right $pad
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # REROUTE
+  # New cells have no wires; every net on a new, resized or moved cell loses its wires, and the
+  # incremental global route and the detailed router redo only those.
+  set touched 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq $now} continue
+    } else {
+      incr added
     }
-    set pins {}
-    if {[file exists $log]} {
-      set channel [open $log r]
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-      close $channel
-    }
-    set removed 0
-    foreach {-> pin} $pins {
-      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
-      lappend cleared [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
       }
-      utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
-      incr removed
-    }
-    if {$round > 5 || $removed == 0} {
-      utl::error FLW 984 "ECO detailed route stopped: $error"
     }
   }
+  global_route -end_incremental
+  # open nets, counted after the incremental global route, which drops the wires of the nets
+  # that it routes again
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  utl::info FLW 983 "ECO: $added cells added, wires of $touched more nets removed, $open nets to route."
+  set_thread_count $::env(NUM_CORES)
+  if {$open == 0} {
+    utl::info FLW 987 "ECO: no net to route; the wires stand."
+  } else {
+    # A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
+    # wires were kept. The error names the pin only in the log: that net loses its wires too, and
+    # the router starts again.
+    set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
+    set cleared {}
+    for {set round 1} {1} {incr round} {
+      if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+        break
+      }
+      set pins {}
+      if {[file exists $log]} {
+        set channel [open $log r]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+      }
+      set removed 0
+      foreach {-> pin} $pins {
+        set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
+        lappend cleared [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
+        incr removed
+      }
+      if {$round > 5 || $removed == 0} {
+        utl::error FLW 984 "ECO detailed route stopped: $error"
+      }
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # FINISH
-filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
