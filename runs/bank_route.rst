@@ -163,3 +163,41 @@ one converged:
   platform bars with the other fractional-drive cells: 326 hold cells in place of 2,294, for
   42 um2 more area and the same layer use. It is the lever if a later pass needs fewer cells
   in the lanes.
+
+Fourth pass: supply straps over the register files, their own clock buffers, and the ECO stage
+-----------------------------------------------------------------------------------------------
+
+bank-signoff-1 left three misses, each with a cause in the layout:
+
+- IR (2.69%): the core's M5 straps stop at a register file's halo, so each file's M4 supply bars
+  reached M6 through one M5 strap at its edge and two via stacks. In signoff's current map,
+  4.06 mA crossed a single M5-M6 via at (87.97, 61.38). The bank's grid now adds M5 pairs every
+  1.08 um over each file (flow/foil_bank/pdn.tcl): 12 strap pieces over each count store and 16
+  over each wait queue.
+- Clock slew (73 ps at TT): the register files' clock pins hung on the nearest register leaf,
+  whose BUFx12 then drove a 26 um wire to the file. Each of the eight clock pins (wclk and rclk
+  of four files) now gets a twin of that leaf's buffer on the same input net, placed beside the
+  file (flow/foil_bank/post_cts.tcl).
+- Setup (-6.7 ps in the count loop): SETUP_SLACK_MARGIN = 20 in the flow, and the ECO stage.
+
+Run bank-route-4 is the flow at 6086910 from the floorplan on (synthesis unchanged). After the
+tree the flow read setup +15.6 ps and hold +2.2 ps; after global route +16.7 ps with no
+overflow (M2 59%, M3 58%). 689 hold buffers went in at the tree and 49 at global route, against
+2,294 in all in bank-route-3. Detailed routing::
+
+    8734 1914 1257 33 21 20 20 0 violations, 0 antenna; 2 h 16 min on 8 threads, peak 15.1 GB
+
+on a machine that also ran other jobs. Design area 5,125 um2, 60%.
+
+.. image:: images/foil_bank_route4.png
+
+The ECO stage (``make bank-eco``, flow/common/eco.tcl) read the routed database with the flow's
+extraction at both corners: setup -0.7 ps on one endpoint, hold +5.4 ps, no slew or load
+violation. Its Vt swap on the failing paths changed one cell, ``place4735`` BUFx6f from LVT to
+SLVT, for +7.1 ps (hold +5.4 ps); no net needed routing, so the wires stand. In a first try the
+swap ran after the incremental global route had started, whose callbacks dropped the wires of
+that cell's two nets; sign-off's routing and lvs checks found both open, and the swap now runs
+before it. Before the Vt swap existed, the
+stage's repair sized five cells and the detailed router then took 20 minutes a pass over the
+whole block with 1,863 faults after the first; that run was stopped, and repair that needs
+routing stays the stage's fallback.
