@@ -50,3 +50,8 @@ foil-final-2,2026-12-24,foil,10bf4ff,6 GDS,,,,0,0,,,"top on the final bank views
 foil-quick-2,2026-12-24,foil,e399402,sign-off (slack and electrical only),70.2,,-3.4,,,,,"signoff --only slack,electrical,structure on foil-final-2: setup +70.2 ps at SS; hold -3.4 ps at SS, scan_in[85] to u_tag/scan_in[5]; one pin 408 ps slew at SS; structure not reported"
 foil-signoff-2,2026-12-24,foil,f426482,sign-off (whole),70.2,0.0,-10.3,0,0,900.85,,"signoff run whole (no --record) on foil-final-2 with the GDS merged again (the mirrored banks had stood 3.2 um off, which lvs found): 23 checks pass, drc and lvs among them; fail hold (-10.3 ps at FF, -5.0 at TT, -3.4 at SS on scan and engine port paths into the tag partition), electrical (_4212_/A on the unbuffered test_mode net, 408 ps at SS against 320), ir (3.88% VDD at u_bank1, 4.34% VSS at u_tag, against 2%) and record; levels open; 193.0 mW"
 flat-1,2026-12-24,all,f426482,flat timing,-6.7,-186.8,-4.6,,,,,"make flat-timing on the netlists and SPEF of bank-signoff-1, tag-signoff-3 and foil-signoff-2, SS and FF in both modes: func SS setup -6.7 ps in each bank's count loop; hold -4.6 ps at FF in both modes, eng2_grant_ready into the tag partition, then engine 0's unlock data and scan ports; shift SS passes"
+bank-route-4,2026-12-24,foil_bank,6086910,6 GDS,-0.7,-0.7,5.4,0,0,5125,60%,"M5 straps over the register files, a clock buffer for each register file clock pin (8), setup margin 20 ps; 689 + 49 hold buffers; detailed route 8734 1914 1257 33 21 20 20 0 in 2 h 16 min on 8 threads; slack from the flow's extraction at both corners as the ECO stage reads it"
+bank-eco-4,2026-12-24,foil_bank,3819009,6 ECO,7.1,0.0,5.4,0,0,5125,60%,"ECO stage on bank-route-4: one Vt swap (place4735 BUFx6f LVT to SLVT), no routing; an earlier try dropped the wires of that cell's two nets (sign-off found them open) and was redone"
+bank-signoff-2,2026-12-24,foil_bank,3819009,sign-off (whole),19.9,0.0,5.4,0,0,,,"signoff run whole with --record on bank-eco-4: slack, clocks and ir meet their limits and fail only on their pending rows (since removed); IR 0.91% VDD, 0.84% VSS; drc, lvs, routing, equiv, gatesim, bench, coverage and power pass"
+foil-final-3,2026-12-24,foil,68e5015,6 GDS,44.8,0.0,-10.0,0,0,,,"top on the final bank views of bank-eco-4 with M7 every 5.4 um, the M8/M9 mesh at 2 um every 8 um, and test_mode buffered; 1337 + 53 hold buffers; detailed route 2076 464 316 6 1 0 in 14 min; slack from the flow's extraction at both corners, one slew violation"
+foil-eco-1,2026-12-24,foil,3819009,6 ECO (rejected),-62.3,-216.9,-1.0,0,0,,,"ECO stage on foil-final-3: repair_design acted on wire-load estimates for the nets it changed (EST-0027) and put in 25 buffers; 192 hold buffers at a 20 ps margin; 458 nets rerouted clean; sign-off slack and electrical alone (foil-quick-3): setup -62.3 ps on eng2_grant_ready into the tag partition, 27 pins over the slew limit and 6 over capacitance; the stage now keeps the base layout when its result misses more"

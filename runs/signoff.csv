@@ -1,18 +1,18 @@
 name,figure,value
 foil_bank,bench_cycles,21303
 foil_bank,bench_quads_per_cycle,2
-foil_bank,cell_area_um2,4376.49
+foil_bank,cell_area_um2,4419.07
 foil_bank,core_area_um2,8507.56
 foil_bank,die_area_um2,8910.9
 foil_bank,excepted_endpoints,0
 foil_bank,exceptions,4
-foil_bank,hold_slack_ns,0.006103
+foil_bank,hold_slack_ns,0.005357
 foil_bank,period_ns,1.25
-foil_bank,power_mw,39.4601
-foil_bank,setup_slack_ns,-0.006682
+foil_bank,power_mw,39.7305
+foil_bank,setup_slack_ns,0.019915
 foil_bank,synth_cells,29016
 foil_bank,timed_endpoints,18440
-foil_bank,wire_length_um,200135
+foil_bank,wire_length_um,201882
 foil_tag,bench_cycles,21303
 foil_tag,bench_quads_per_cycle,2
 foil_tag,cell_area_um2,1258.84
