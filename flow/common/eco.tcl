@@ -25,6 +25,8 @@ proc ::foil_eco_report {when} {
   utl::info FLW 982 "ECO $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 foil_eco_report before
+set ::foil_eco_before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 set block [ord::get_db_block]
 
@@ -201,3 +203,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 foil_eco_report after
+
+# NO WORSE THAN BEFORE
+# Repair decides on estimates for the nets that it changes. Where the extracted result misses
+# more than the base layout did, the base layout stands.
+lassign $::foil_eco_before setup hold slews loads
+if {[sta::worst_slack_cmd max] < min($setup, 0.0) || [sta::worst_slack_cmd min] < min($hold, 0.0)
+    || [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $loads} {
+  foreach suffix {odb def v spef sdc} {
+    file copy -force $from/6_final.$suffix $::env(RESULTS_DIR)/6_final.$suffix
+  }
+  utl::warn FLW 989 "ECO: the repaired layout misses more than the base layout; the base layout stands."
+}
