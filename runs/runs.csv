@@ -55,6 +55,6 @@ bank-eco-4,2026-12-24,foil_bank,3819009,6 ECO,7.1,0.0,5.4,0,0,5125,60%,"ECO stag
 bank-signoff-2,2026-12-24,foil_bank,3819009,sign-off (whole),19.9,0.0,5.4,0,0,,,"signoff run whole with --record on bank-eco-4: slack, clocks and ir meet their limits and fail only on their pending rows (since removed); IR 0.91% VDD, 0.84% VSS; drc, lvs, routing, equiv, gatesim, bench, coverage and power pass"
 foil-final-3,2026-12-24,foil,68e5015,6 GDS,44.8,0.0,-10.0,0,0,,,"top on the final bank views of bank-eco-4 with M7 every 5.4 um, the M8/M9 mesh at 2 um every 8 um, and test_mode buffered; 1337 + 53 hold buffers; detailed route 2076 464 316 6 1 0 in 14 min; slack from the flow's extraction at both corners, one slew violation"
 foil-eco-1,2026-12-24,foil,3819009,6 ECO (rejected),-62.3,-216.9,-1.0,0,0,,,"ECO stage on foil-final-3: repair_design acted on wire-load estimates for the nets it changed (EST-0027) and put in 25 buffers; 192 hold buffers at a 20 ps margin; 458 nets rerouted clean; sign-off slack and electrical alone (foil-quick-3): setup -62.3 ps on eng2_grant_ready into the tag partition, 27 pins over the slew limit and 6 over capacitance; the stage now keeps the base layout when its result misses more"
-foil-eco-2,2026-12-24,foil,ECO guard,6 ECO (base kept),44.8,0.0,-10.0,0,0,,,"ECO stage on foil-final-3 with the guard: the repair missed more than the base layout (setup -48.1 ps, 27 slew and 6 capacitance violations at the stage's own extraction), so the base layout stands as the variant"
-foil-quick-4,2026-12-24,foil,ECO guard,sign-off (slack and electrical only),54.4,0.0,1.3,,,,,"signoff --only slack,electrical,parasitics on foil-final-3 (foil-eco-2): setup +54.4 ps at SS, hold +1.3 ps, both modes; one pin over the slew limit, _4212_/A on the test_mode net, 350 ps at SS and 330 at TT against 320"
-flat-2,2026-12-24,all,ECO guard,flat timing,3.5,0.0,5.4,,,,,"make flat-timing's script on the netlists and SPEF of bank-signoff-3 (bank-eco-4), tag-signoff-3 and foil-quick-4: passes in both modes at SS and FF; setup +3.5 ps at SS on eng2_grant_ready into the tag partition's queue read pointer, hold +5.4 ps at FF"
+foil-eco-2,2026-12-24,foil,1bc0f20,6 ECO (base kept),44.8,0.0,-10.0,0,0,,,"ECO stage on foil-final-3 with the guard: the repair missed more than the base layout (setup -48.1 ps, 27 slew and 6 capacitance violations at the stage's own extraction), so the base layout stands as the variant"
+foil-quick-4,2026-12-24,foil,1bc0f20,sign-off (slack and electrical only),54.4,0.0,1.3,,,,,"signoff --only slack,electrical,parasitics on foil-final-3 (foil-eco-2): setup +54.4 ps at SS, hold +1.3 ps, both modes; one pin over the slew limit, _4212_/A on the test_mode net, 350 ps at SS and 330 at TT against 320"
+flat-2,2026-12-24,all,1bc0f20,flat timing,3.5,0.0,5.4,,,,,"make flat-timing's script on the netlists and SPEF of bank-signoff-3 (bank-eco-4), tag-signoff-3 and foil-quick-4: passes in both modes at SS and FF; setup +3.5 ps at SS on eng2_grant_ready into the tag partition's queue read pointer, hold +5.4 ps at FF"
