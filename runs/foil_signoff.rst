@@ -87,3 +87,42 @@ in bank-signoff-1. Hold at FF: ``eng2_grant_ready`` to
 ``u_tag/engine[2].u_queue.ready_seen`` (-4.6 ps), ``eng0_unlock_data[10]`` and ``[11]`` to the
 unlock port's second data register, and ``scan_in[85]`` and ``[80]`` into the tag partition's
 registers, the paths that the top's run shows at its ports.
+
+Top rebuilt on the bank's fourth pass
+-------------------------------------
+
+Run foil-final-3 is the top from synthesis to GDS on the views of bank-eco-4, with the wider
+mesh (68e5015) and the held-input buffer: ``test_mode`` alone got one (6 loads). 1,337 hold
+buffers at the tree and 53 at global route; no overflow; detailed routing
+``2076 464 316 6 1 0`` in 14 minutes on 6 threads. The ECO stage read setup +44.8 ps, hold
+-10.0 ps and one slew violation from the flow's extraction at both corners.
+
+.. image:: images/foil_final3_route.png
+
+Its repair (foil-eco-1) made things worse. repair_design found 80 slew violations where the
+extraction had one, because it judged the nets it changed by wire-load models (EST-0027), and
+put in 25 buffers; hold repair put in 192 buffers at a 20 ps margin, some on port paths with
+little setup to spare. The 458 nets rerouted clean, but sign-off's slack and electrical alone
+(foil-quick-3) then read setup -62.3 ps (``eng2_grant_ready`` into the tag partition), hold
+-1.0 ps, 27 pins over the slew limit and 6 over capacitance. The stage now compares its
+extracted result with the base layout's and keeps the base layout when the result misses more;
+foil-eco-2 did so.
+
+Sign-off's slack and electrical on the kept layout (foil-quick-4)::
+
+    fail slew/func/SS: 1 pins over; worst _4212_/A 0.3503 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst _4212_/A 0.3295 ns (at most 0.32)
+    figures: period_ns=1.25 setup_slack_ns=0.054385 hold_slack_ns=0.001252
+
+Hold passes in both modes at every corner, though the flow's own extraction read -10.0 ps.
+``test_mode``'s one port buffer still drives the net across the die to five partitions.
+
+Flat timing on these layouts (flat-2, the bank from bank-signoff-3)::
+
+    mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps
+    func   SS           3.5          0.0         24.7          0.0 PASS
+    func   FF         219.0          0.0          5.4          0.0 PASS
+    shift  SS        6683.7          0.0         24.7          0.0 PASS
+    shift  FF        7018.8          0.0          5.4          0.0 PASS
+
+The closest setup path is ``eng2_grant_ready`` to ``u_tag/engine[2].u_queue.read_pointer[6]``.
