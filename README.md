@@ -8,18 +8,20 @@ slave; four hardened `foil_bank` partitions keep the pending counts, wait lists 
 and one `foil_tag` partition carries the grant queues and the engine ports. The design is
 specified in doc/ (specification, interface note, design review, integration notes).
 
-![Top level after detailed routing, run foil-final-2](runs/images/foil_final_route.png)
+![Top level after detailed routing, run foil-final-3](runs/images/foil_final3_route.png)
 
-The picture is the top of run foil-final-2, routed on the partitions' final views.
+The picture is the top of run foil-final-3, routed on the bank's final views; the M8/M9 supply
+mesh covers most of it.
 
 **Status: foil_tag signed off (SIGNOFF PASS, run tag-signoff-3); foil_bank and foil not signed
-off.** Every level has a GDS and a whole sign-off run in both modes at SS and FF
-(bank-signoff-1, tag-signoff-3, foil-signoff-2), and flat timing has been run across the
-hierarchy (flat-1). RTL freeze is declared at commit `2e6938b` (Kriens-FOIL specification, RTL
-freeze). The figures below come from the runs named in the table; runs/runs.csv gives each
-run's commit, and runs/signoff.csv the recorded sign-off figures. The latest figures are from
-commits `dc22dd4` (bank-signoff-1), `cfa3c05` (tag-signoff-3) and `f426482` (foil-signoff-2,
-flat-1).
+off.** foil_bank's last whole run (bank-signoff-2) met every limit and failed only on pending
+rows that it showed to be met, which have since gone. Every level has a GDS and a whole sign-off
+run in both modes at SS and FF (bank-signoff-2, tag-signoff-3, foil-signoff-2); the top has been
+rebuilt since (foil-final-3) and has had slack and electrical only (foil-quick-4). Flat timing
+across the hierarchy passes on the final layouts (flat-2). RTL freeze is declared at commit
+`2e6938b` (Kriens-FOIL specification, RTL freeze). runs/runs.csv gives each run's commit, and
+runs/signoff.csv the recorded sign-off figures. The latest figures are from commits `3819009`
+(bank-signoff-2), `cfa3c05` (tag-signoff-3) and `1bc0f20` (foil-quick-4, flat-2).
 
 ## Targets and results
 
@@ -36,15 +38,15 @@ flat-1).
 | mutants, top / bank / tag | 26 of 30 and 14 of 20 | 29/30 and 20/20; 27/30 and 16/20; 27/30 and 18/20 | signoff --only mutants |
 | foil_tag timing, signed-off extraction | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF, both modes | tag-signoff-3 |
 | foil_tag IR drop | 1% | 0.76% | tag-signoff-1 |
-| foil_bank timing, signed-off extraction | slack >= 0 | setup -6.7 ps at SS (14 endpoints), hold +6.1 ps at FF | bank-signoff-1 |
-| foil_bank clock-pin slew at TT | 60 ps | 73.0 ps at 5 pins | bank-signoff-1 |
-| foil_bank IR drop | 1% | 2.69% VDD, 2.57% VSS | bank-signoff-1 |
-| foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-3 |
-| foil timing, signed-off extraction on the partition views | slack >= 0 | setup +70.2 ps at SS, hold -10.3 ps at FF (scan and engine port paths into the tag partition) | foil-signoff-2 |
-| foil slew | 320 ps | 408 ps at SS on one pin (test_mode net) | foil-signoff-2 |
-| foil IR drop, from the modelled bumps | 2% | 3.88% VDD, 4.34% VSS | foil-signoff-2 |
-| foil drc and lvs | clean | both pass (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-2 |
-| flat timing across the hierarchy | slack >= 0 | setup -6.7 ps at SS (the banks' count loop), hold -4.6 ps at FF into the tag partition | flat-1 |
+| foil_bank timing, signed-off extraction | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-2 |
+| foil_bank clock-pin slew at TT | 60 ps | met | bank-signoff-2 |
+| foil_bank IR drop | 1% | 0.91% VDD, 0.84% VSS | bank-signoff-2 |
+| foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-4 |
+| foil timing, signed-off extraction on the partition views | slack >= 0 | setup +54.4 ps at SS, hold +1.3 ps, both modes | foil-quick-4 |
+| foil slew | 320 ps | 350 ps at SS on one pin (test_mode net) | foil-quick-4 |
+| foil IR drop, from the modelled bumps | 2% | 3.88% VDD, 4.34% VSS on the old mesh; the new mesh not yet analysed whole | foil-signoff-2 |
+| foil drc and lvs | clean | both pass on foil-final-2 (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-2 |
+| flat timing across the hierarchy | slack >= 0 | setup +3.5 ps at SS, hold +5.4 ps at FF, both modes | flat-2 |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | scripts/check_targets |
 | SLVT share | 32% of cells | 7.7% over the design | scripts/check_targets |
 | die outline | 1.6:1, channels 12 um | 325.512 x 209.25 um (68,113 um2), 1.56:1, channels 12.00 um | foil-final-1 |
@@ -58,26 +60,24 @@ flat-1).
   RTL, with mutants and coverage in CI; the four-state simulation in Icarus passes
   (`make fourstate`).
 - foil_tag: SIGNOFF PASS (tag-signoff-3).
-- foil_bank: routed clean to GDS (bank-route-3); its whole run passed 22 checks, drc, lvs,
-  equiv, gatesim, bench, coverage and mutants among them.
-- foil: routed clean on the final bank views with both partitions' GDS merged (foil-final-2);
-  its whole run passed 23 checks, drc and lvs among them.
+- foil_bank: routed clean (bank-route-4) with M5 straps over the register files and their own
+  clock buffers, closed by the scripted ECO stage with one Vt swap (bank-eco-4); its whole run
+  (bank-signoff-2) met every limit.
+- Flat timing passes in both modes at SS and FF (flat-2).
+- The timing ECO stage on the routed database (flow/common/eco.tcl, `make bank-eco`,
+  `make foil-eco`): Vt swap first, which needs no routing; repair and incremental routing only
+  where that is not enough; the base layout kept when the repaired one misses more.
 
 ## What is open
 
 Every open sign-off item stands in signoff/pending with its figure and run. In short:
 
-- foil_bank misses setup by 6.7 ps at SS in the count loop, five clock pins at 73 ps of slew at
-  TT, and IR drop at the register files (bank-signoff-1). The fixes are in the flow from
-  `6086910`: M5 straps over each register file, a clock buffer for each register file's clock
-  pin, a setup margin of 20 ps, and a scripted ECO stage on the routed database
-  (flow/common/eco.tcl). The bank's layout with them is being built.
-- foil misses hold by up to 10.3 ps on port paths into the tag partition, slew on the
-  unbuffered test_mode net, and IR drop with the thin M8/M9 mesh (foil-signoff-2). Its flow now
-  buffers held inputs, and the top's ECO stage repairs hold; the mesh is being widened. The
-  top's run has no record row yet, and its levels check waits for the bank.
-- Flat timing (flat-1) shows the bank's setup miss and 4.6 ps of hold at FF on port paths into
-  the tag partition.
+- foil_bank: a whole run without its old pending rows, which should read SIGNOFF PASS.
+- foil: the whole run on foil-final-3 (drc, lvs, IR with the new mesh, record, levels). One pin
+  on the test_mode net is at 350 ps of slew against 320: its single port buffer drives the net
+  across the die. The top's ECO repair judged changed nets by wire-load estimates and lost
+  93 ps of setup (foil-eco-1), so it was rejected; the stage needs parasitics for the nets it
+  changes before it can mend the top.
 - The retry fairness check covers one pair of quads only (see signoff/pending).
 - The locked cell counts (foil 20,000, foil_bank 40,000, foil_tag 36,000) are twice the
   requirements' estimates; sign-off's size check allows 1.5 times them.
