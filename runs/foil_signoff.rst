@@ -126,3 +126,10 @@ Flat timing on these layouts (flat-2, the bank from bank-signoff-3)::
     shift  FF        7018.8          0.0          5.4          0.0 PASS
 
 The closest setup path is ``eng2_grant_ready`` to ``u_tag/engine[2].u_queue.read_pointer[6]``.
+
+sign-off's drop analysis alone on foil-final-3 (foil-ir-5), fed at 280 points a rail::
+
+    VDD  Worstcase IR drop: 1.17e-02 V  Percentage drop  : 1.68 %
+    VSS  Worstcase IR drop: 1.23e-02 V  Percentage drop  : 1.76 %
+
+within the 2% limit, and equal to the trial floorplan's figures for VDD and VSS.

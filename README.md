@@ -44,7 +44,7 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
 | foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-4 |
 | foil timing, signed-off extraction on the partition views | slack >= 0 | setup +54.4 ps at SS, hold +1.3 ps, both modes | foil-quick-4 |
 | foil slew | 320 ps | 350 ps at SS on one pin (test_mode net) | foil-quick-4 |
-| foil IR drop, from the modelled bumps | 2% | 3.88% VDD, 4.34% VSS on the old mesh; the new mesh not yet analysed whole | foil-signoff-2 |
+| foil IR drop, from the modelled bumps | 2% | 1.68% VDD, 1.76% VSS (3.88% and 4.34% on the old mesh in foil-signoff-2) | foil-ir-5 |
 | foil drc and lvs | clean | both pass on foil-final-2 (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-2 |
 | flat timing across the hierarchy | slack >= 0 | setup +3.5 ps at SS, hold +5.4 ps at FF, both modes | flat-2 |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | scripts/check_targets |
@@ -73,7 +73,8 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
 Every open sign-off item stands in signoff/pending with its figure and run. In short:
 
 - foil_bank: a whole run without its old pending rows, which should read SIGNOFF PASS.
-- foil: the whole run on foil-final-3 (drc, lvs, IR with the new mesh, record, levels). One pin
+- foil: the whole run on foil-final-3 (drc and lvs on the new mesh, record, levels); its drop
+  with the new mesh passes alone (foil-ir-5). One pin
   on the test_mode net is at 350 ps of slew against 320: its single port buffer drives the net
   across the die. The top's ECO repair judged changed nets by wire-load estimates and lost
   93 ps of setup (foil-eco-1), so it was rejected; the stage needs parasitics for the nets it
