@@ -13,15 +13,14 @@ specified in doc/ (specification, interface note, design review, integration not
 The picture is the top of run foil-final-3, routed on the bank's final views; the M8/M9 supply
 mesh covers most of it.
 
-**Status: foil_tag signed off (SIGNOFF PASS, run tag-signoff-3); foil_bank and foil not signed
-off.** foil_bank's last whole run (bank-signoff-2) met every limit and failed only on pending
-rows that it showed to be met, which have since gone. Every level has a GDS and a whole sign-off
-run in both modes at SS and FF (bank-signoff-2, tag-signoff-3, foil-signoff-2); the top has been
+**Status: foil_tag and foil_bank signed off (SIGNOFF PASS, runs tag-signoff-3 and
+bank-signoff-3); foil not signed off.** Every level has a GDS and a whole sign-off
+run in both modes at SS and FF (bank-signoff-3, tag-signoff-3, foil-signoff-2); the top has been
 rebuilt since (foil-final-3) and has had slack and electrical only (foil-quick-4). Flat timing
 across the hierarchy passes on the final layouts (flat-2). RTL freeze is declared at commit
 `2e6938b` (Kriens-FOIL specification, RTL freeze). runs/runs.csv gives each run's commit, and
 runs/signoff.csv the recorded sign-off figures. The latest figures are from commits `3819009`
-(bank-signoff-2), `cfa3c05` (tag-signoff-3) and `1bc0f20` (foil-quick-4, flat-2).
+(bank-signoff-2 and -3, same layout), `cfa3c05` (tag-signoff-3) and `1bc0f20` (foil-quick-4, flat-2).
 
 ## Targets and results
 
@@ -39,7 +38,7 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
 | foil_tag timing, signed-off extraction | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF, both modes | tag-signoff-3 |
 | foil_tag IR drop | 1% | 0.76% | tag-signoff-1 |
 | foil_bank timing, signed-off extraction | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-2 |
-| foil_bank clock-pin slew at TT | 60 ps | met | bank-signoff-2 |
+| foil_bank clock-pin slew at TT | 60 ps | within the limit at every clock pin | bank-signoff-3 |
 | foil_bank IR drop | 1% | 0.91% VDD, 0.84% VSS | bank-signoff-2 |
 | foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-4 |
 | foil timing, signed-off extraction on the partition views | slack >= 0 | setup +54.4 ps at SS, hold +1.3 ps, both modes | foil-quick-4 |
@@ -61,8 +60,8 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
   (`make fourstate`).
 - foil_tag: SIGNOFF PASS (tag-signoff-3).
 - foil_bank: routed clean (bank-route-4) with M5 straps over the register files and their own
-  clock buffers, closed by the scripted ECO stage with one Vt swap (bank-eco-4); its whole run
-  (bank-signoff-2) met every limit.
+  clock buffers, closed by the scripted ECO stage with one Vt swap (bank-eco-4): SIGNOFF PASS
+  (bank-signoff-3, 28 checks).
 - Flat timing passes in both modes at SS and FF (flat-2).
 - The timing ECO stage on the routed database (flow/common/eco.tcl, `make bank-eco`,
   `make foil-eco`): Vt swap first, which needs no routing; repair and incremental routing only
@@ -72,7 +71,6 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
 
 Every open sign-off item stands in signoff/pending with its figure and run. In short:
 
-- foil_bank: a whole run without its old pending rows, which should read SIGNOFF PASS.
 - foil: the whole run on foil-final-3 (drc and lvs on the new mesh, record, levels); its drop
   with the new mesh passes alone (foil-ir-5). One pin
   on the test_mode net is at 350 ps of slew against 320: its single port buffer drives the net
