@@ -59,4 +59,4 @@ foil-eco-2,2026-12-24,foil,1bc0f20,6 ECO (base kept),44.8,0.0,-10.0,0,0,,,"ECO s
 foil-quick-4,2026-12-24,foil,1bc0f20,sign-off (slack and electrical only),54.4,0.0,1.3,,,,,"signoff --only slack,electrical,parasitics on foil-final-3 (foil-eco-2): setup +54.4 ps at SS, hold +1.3 ps, both modes; one pin over the slew limit, _4212_/A on the test_mode net, 350 ps at SS and 330 at TT against 320"
 flat-2,2026-12-24,all,1bc0f20,flat timing,3.5,0.0,5.4,,,,,"make flat-timing's script on the netlists and SPEF of bank-signoff-3 (bank-eco-4), tag-signoff-3 and foil-quick-4: passes in both modes at SS and FF; setup +3.5 ps at SS on eng2_grant_ready into the tag partition's queue read pointer, hold +5.4 ps at FF"
 foil-ir-5,2026-12-24,foil,88810a2,sign-off (ir only),,,,,,,,"signoff --only ir on foil-final-3 with the M8/M9 mesh at 2 um every 8 um and M7 every 5.4 um, fed from 280 points per rail (40 bumps, 7 points each): 1.68% VDD (11.7 mV), 1.76% VSS (12.3 mV) against 2%, from 3.88% and 4.34% in foil-signoff-2"
-bank-signoff-3,2026-12-24,foil_bank,ee25178,sign-off (whole),19.9,0.0,5.4,0,0,4419.1,,"SIGNOFF PASS foil_bank: 28 checks pass on bank-eco-4, record within 2% of runs/signoff.csv; IR 0.91% VDD; 39.7 mW"
+bank-signoff-3,2026-12-24,foil_bank,3819009,sign-off (whole),19.9,0.0,5.4,0,0,4419.1,,"SIGNOFF PASS foil_bank: 28 checks pass on bank-eco-4, record within 2% of runs/signoff.csv; IR 0.91% VDD; 39.7 mW"
