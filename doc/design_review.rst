@@ -1,11 +1,11 @@
 Kriens-FOIL design review
 =========================
 
-Before design work, the plan of FOIL was reviewed by engineers who had no part in it and had only
-the requirements and the plan. They worked concrete cases through it step by step, recomputed its
-budgets and reported only faults they could show with a failing case. Each fault was then fixed
-in the plan, and the fixes are part of the Kriens-FOIL specification. A second review of the
-revised plan, on the grant path and the unlock check, found DR-10 and DR-11.
+Before design work, the plan of FOIL was reviewed with only the requirements and the plan at
+hand, apart from its writing. Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were reported. Each fault was
+then fixed in the plan, and the fixes are part of the Kriens-FOIL specification. A second review
+of the revised plan, on the grant path and the unlock check, found DR-10 and DR-11.
 
 Every finding is covered by a run of the top-level testbench, an assertion of its scoreboard or a
 Murphi model run by ``make model``. The bench runs are selected with ``+test=NAME``, and the status

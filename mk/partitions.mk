@@ -22,11 +22,11 @@ TAG_RESULTS = $(call partition_results,foil_tag)
 FOIL_STAGE = flow/common/stage.sh
 
 # $(1) short name, $(2) design, $(3) the flow variant whose final database is the partition's:
-# eco after a timing ECO on the routed database, base without one
+# repair after a timing repair on the routed database, base without one
 define partition_stages
 $(1)_FLOW = $$(call partition_flow,$(2))
 $(1)_RESULTS = $(BUILD)/$(2)/results/asap7/$(2)/base
-$(1)_ECO = $(BUILD)/$(2)/results/asap7/$(2)/eco
+$(1)_REPAIR = $(BUILD)/$(2)/results/asap7/$(2)/repair
 $(1)_VARIANT = $(3)
 $(1)_STAMPS = $(BUILD)/$(2)/stamps
 $(1)_CONFIGS = flow/common/partition.mk flow/$(2)/config.mk
@@ -95,26 +95,26 @@ $(1)-gds: $(1)-final
 		"$$(call section_$(1),FINISHING)" "$$($(1)_RESULTS)/6_final.gds" \
 		$$($(1)_FLOW) do-gds
 
-# Timing ECO on the routed database, in the flow variant eco: slew, setup and hold repaired on
+# Timing repair on the routed database, in the flow variant repair: slew, setup and hold repaired on
 # the extracted parasitics, new and resized cells legalized, their nets routed again
-.PHONY: $(1)-eco $(1)-eco-gds
-$(1)-eco: $(1)-final
-	$(FOIL_STAGE) $$($(1)_STAMPS)/eco \
-		"$$(addprefix $$($(1)_RESULTS)/6_final.,odb spef sdc) $$($(1)_SDC) flow/common/eco.tcl flow/common/asap7_rc.tcl" \
+.PHONY: $(1)-repair $(1)-repair-gds
+$(1)-repair: $(1)-final
+	$(FOIL_STAGE) $$($(1)_STAMPS)/repair \
+		"$$(addprefix $$($(1)_RESULTS)/6_final.,odb spef sdc) $$($(1)_SDC) flow/common/repair.tcl flow/common/asap7_rc.tcl" \
 		"$$(call section_$(1),FINISHING) $$(foreach file,$$($(1)_CONFIGS),$$(file):PLACEMENT $$(file):CLOCK_TREE)" \
-		"$$(addprefix $$($(1)_ECO)/6_final.,odb def v spef sdc)" \
-		$$($(1)_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		FOIL_ECO_FROM=$(CURDIR)/$$($(1)_RESULTS)
+		"$$(addprefix $$($(1)_REPAIR)/6_final.,odb def v spef sdc)" \
+		$$($(1)_FLOW) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/common/repair.tcl RUN_LOG_NAME_STEM=6_repair \
+		FOIL_REPAIR_FROM=$(CURDIR)/$$($(1)_RESULTS)
 
-$(1)-eco-gds: $(1)-eco
-	$(FOIL_STAGE) $$($(1)_STAMPS)/eco_gds \
-		"$$($(1)_ECO)/6_final.def" \
-		"$$(call section_$(1),FINISHING)" "$$($(1)_ECO)/6_final.gds" \
-		$$($(1)_FLOW) FLOW_VARIANT=eco do-gds
+$(1)-repair-gds: $(1)-repair
+	$(FOIL_STAGE) $$($(1)_STAMPS)/repair_gds \
+		"$$($(1)_REPAIR)/6_final.def" \
+		"$$(call section_$(1),FINISHING)" "$$($(1)_REPAIR)/6_final.gds" \
+		$$($(1)_FLOW) FLOW_VARIANT=repair do-gds
 
 # The partition's own final GDS, in its variant
 .PHONY: $(1)-layout
-$(1)-layout: $$(if $$(filter eco,$(3)),$(1)-eco-gds,$(1)-gds)
+$(1)-layout: $$(if $$(filter repair,$(3)),$(1)-repair-gds,$(1)-gds)
 
 # VIEWS FOR THE TOP
 # One session for each corner, from the SDC without drivers, in build/NAME/views. The final
@@ -134,8 +134,8 @@ endef
 # The views come from the final database unless a stage is named.
 VIEW_STAGE ?= 6_final
 
-# The bank closes by ECO; the tag signed off without one.
-$(eval $(call partition_stages,bank,foil_bank,eco))
+# The bank closes by timing repair on its routed database; the tag signed off without one.
+$(eval $(call partition_stages,bank,foil_bank,repair))
 $(eval $(call partition_stages,tag,foil_tag,base))
 
 # CHECKS

@@ -12,9 +12,9 @@ SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 SIGNOFF_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/base
-SIGNOFF_BANK_FINAL := $(BUILD)/foil_bank/results/asap7/foil_bank/eco
+SIGNOFF_BANK_FINAL := $(BUILD)/foil_bank/results/asap7/foil_bank/repair
 SIGNOFF_TAG := $(BUILD)/foil_tag/results/asap7/foil_tag/base
-SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/eco
+SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/repair
 
 # A step's command runs in a subshell, and its status goes to a file, so make goes on.
 define signoff_step
@@ -35,7 +35,7 @@ signoff-start:
 
 # BUILDS
 # The partitions' stages redo only what changed; their views for the top come from the
-# final databases, the bank's after its ECO.
+# final databases, the bank's after its timing repair.
 .PHONY: signoff-build-bank signoff-build-tag signoff-build-top
 signoff-build-bank:
 	$(call signoff_step,build/foil_bank,$(SIGNOFF_MAKE) -j1 bank-layout && $(SIGNOFF_MAKE) -j1 bank-views VIEW_STAGE=6_final)
@@ -44,7 +44,7 @@ signoff-build-tag:
 	$(call signoff_step,build/foil_tag,$(SIGNOFF_MAKE) -j1 tag-layout && $(SIGNOFF_MAKE) -j1 tag-views VIEW_STAGE=6_final)
 
 signoff-build-top: signoff-build-bank signoff-build-tag
-	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-eco)
+	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-repair)
 
 # SIGN-OFF COMMAND
 # The top's check of levels reads the partitions' own runs, so they go first.

@@ -11,7 +11,7 @@ FOIL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # The partitions' abstracts, as their flows write them
 FOIL_BANK_VIEWS ?= $(BUILD)/foil_bank/views
 FOIL_TAG_VIEWS ?= $(BUILD)/foil_tag/views
-FOIL_BANK_GDS ?= $(BUILD)/foil_bank/results/asap7/foil_bank/eco/6_final.gds
+FOIL_BANK_GDS ?= $(BUILD)/foil_bank/results/asap7/foil_bank/repair/6_final.gds
 FOIL_TAG_GDS ?= $(BUILD)/foil_tag/results/asap7/foil_tag/base/6_final.gds
 
 # One stage at a time: the flow's rules for a stage's SDC race under -j.
@@ -31,7 +31,7 @@ FOIL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FOIL_SOURCES := $(wildcard rtl/*.v) constraints/foil.func.sdc $(wildcard flow/foil/*) \
 	$(wildcard $(FOIL_BANK_VIEWS)/foil_bank* $(FOIL_TAG_VIEWS)/foil_tag*)
 
-.PHONY: foil-synth foil-floorplan foil-place foil-cts foil-route foil-final foil-eco foil-clean
+.PHONY: foil-synth foil-floorplan foil-place foil-cts foil-route foil-final foil-repair foil-clean
 
 foil-synth: $(FOIL_BUILD)/synth.v
 foil-floorplan: $(FOIL_BUILD)/floorplan.odb
@@ -39,7 +39,7 @@ foil-place: $(FOIL_BUILD)/placed.odb
 foil-cts: $(FOIL_BUILD)/cts.odb
 foil-route: $(FOIL_BUILD)/routed.odb
 foil-final: $(FOIL_BUILD)/final.gds
-foil-eco: $(FOIL_BUILD)/eco.gds
+foil-repair: $(FOIL_BUILD)/repair.gds
 
 # Each stage starts clean, since the flow does not track its hook scripts.
 $(FOIL_BUILD)/synth.v: $(FOIL_SOURCES)
@@ -77,15 +77,15 @@ $(FOIL_BUILD)/final.gds: $(FOIL_BUILD)/routed.odb
 	$(FOIL_ORFS) finish
 	cp $(FOIL_RESULTS)/6_final.gds $@
 
-# Timing ECO on the routed top, in the flow variant eco: slew, setup and hold repaired on the
+# Timing repair on the routed top, in the flow variant repair: slew, setup and hold repaired on the
 # extracted parasitics, new and resized cells legalized, their nets routed again
-FOIL_ECO := $(FOIL_BUILD)/results/asap7/foil/eco
-$(FOIL_BUILD)/eco.gds: $(FOIL_BUILD)/final.gds flow/common/eco.tcl
-	$(FOIL_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		FOIL_ECO_FROM=$(abspath $(FOIL_RESULTS))
-	rm -f $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt
-	$(FOIL_ORFS) FLOW_VARIANT=eco do-gds
-	cp $(FOIL_ECO)/6_final.gds $@
+FOIL_REPAIR := $(FOIL_BUILD)/results/asap7/foil/repair
+$(FOIL_BUILD)/repair.gds: $(FOIL_BUILD)/final.gds flow/common/repair.tcl
+	$(FOIL_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/common/repair.tcl RUN_LOG_NAME_STEM=6_repair \
+		FOIL_REPAIR_FROM=$(abspath $(FOIL_RESULTS))
+	rm -f $(FOIL_BUILD)/objects/asap7/foil/repair/klayout.lyt
+	$(FOIL_ORFS) FLOW_VARIANT=repair do-gds
+	cp $(FOIL_REPAIR)/6_final.gds $@
 
 # The placed top held to its constraints, macros and supplies, as the partitions are
 .PHONY: foil-check
@@ -96,7 +96,7 @@ foil-check: $(FOIL_BUILD)/placed.odb
 foil-clean:
 	rm -rf $(FOIL_BUILD)/results $(FOIL_BUILD)/logs $(FOIL_BUILD)/objects $(FOIL_BUILD)/reports
 	rm -f $(FOIL_BUILD)/synth.v $(FOIL_BUILD)/floorplan.odb $(FOIL_BUILD)/placed.odb
-	rm -f $(FOIL_BUILD)/cts.odb $(FOIL_BUILD)/routed.odb $(FOIL_BUILD)/final.gds $(FOIL_BUILD)/eco.gds
+	rm -f $(FOIL_BUILD)/cts.odb $(FOIL_BUILD)/routed.odb $(FOIL_BUILD)/final.gds $(FOIL_BUILD)/repair.gds
 
 # Bump array for the drop analysis, from the floorplan's grid
 .PHONY: foil-bumps

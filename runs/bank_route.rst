@@ -191,7 +191,8 @@ on a machine that also ran other jobs. Design area 5,125 um2, 60%.
 
 .. image:: images/foil_bank_route4.png
 
-The ECO stage (``make bank-eco``, flow/common/eco.tcl) read the routed database with the flow's
+The timing ECO stage (``make bank-eco``, flow/common/eco.tcl, since renamed the timing repair
+stage, ``make bank-repair`` and flow/common/repair.tcl, to keep it apart from the functional ECO) read the routed database with the flow's
 extraction at both corners: setup -0.7 ps on one endpoint, hold +5.4 ps, no slew or load
 violation. Its Vt swap on the failing paths changed one cell, ``place4735`` BUFx6f from LVT to
 SLVT, for +7.1 ps (hold +5.4 ps); no net needed routing, so the wires stand. In a first try the

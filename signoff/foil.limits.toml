@@ -55,3 +55,13 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 68114
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7

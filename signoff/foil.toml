@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/foil/synth.v"
-odb = "$build/foil/results/asap7/foil/eco/6_final.odb"
-gds = "$build/foil/results/asap7/foil/eco/6_final.gds"
+odb = "$build/foil/results/asap7/foil/repair/6_final.odb"
+gds = "$build/foil/results/asap7/foil/repair/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -41,7 +41,7 @@ load_ff = 5.0
 [[macro]]
 name = "foil_bank"
 lef = "$build/foil_bank/views/foil_bank.lef"
-gds = "$build/foil_bank/results/asap7/foil_bank/eco/6_final.gds"
+gds = "$build/foil_bank/results/asap7/foil_bank/repair/6_final.gds"
 lib = { slow = "$build/foil_bank/views/foil_bank_slow.lib", typical = "$build/foil_bank/views/foil_bank_typical.lib", fast = "$build/foil_bank/views/foil_bank_fast.lib" }
 
 [[macro]]

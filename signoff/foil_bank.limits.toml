@@ -24,3 +24,7 @@ ir_drop_pct = 1.0
 [power]
 macro_mw.fakeregfile_32x46 = 4.0
 macro_mw.fakeregfile_64x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8911

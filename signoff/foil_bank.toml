@@ -3,8 +3,8 @@ design = "designs/foil_bank.json"
 
 [files]
 synth = "build/foil_bank/results/asap7/foil_bank/base/1_2_yosys.v"
-odb = "build/foil_bank/results/asap7/foil_bank/eco/6_final.odb"
-gds = "build/foil_bank/results/asap7/foil_bank/eco/6_final.gds"
+odb = "build/foil_bank/results/asap7/foil_bank/repair/6_final.odb"
+gds = "build/foil_bank/results/asap7/foil_bank/repair/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -85,7 +85,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FOIL_FLOW)/fastroute.tcl
 # FINISH
 # The partitions' layouts go into the top's GDS. Without them, as on views from global
 # placement, their cells stay empty.
-BANK_GDS ?= $(FOIL_ROOT)/build/foil_bank/results/asap7/foil_bank/eco/6_final.gds
+BANK_GDS ?= $(FOIL_ROOT)/build/foil_bank/results/asap7/foil_bank/repair/6_final.gds
 TAG_GDS ?= $(FOIL_ROOT)/build/foil_tag/results/asap7/foil_tag/base/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(BANK_GDS) $(TAG_GDS))
 export GDS_ALLOW_EMPTY = fake.*$(if $(wildcard $(BANK_GDS)),,|foil_bank)$(if $(wildcard $(TAG_GDS)),,|foil_tag)

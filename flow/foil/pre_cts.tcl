@@ -15,10 +15,11 @@ foreach inst [$block getInsts] {
 }
 close $saved
 
+source [file join [file dirname [info script]] test_distribution.tcl]
+
 # HELD INPUTS
-# The flow's port buffering leaves out inputs under case analysis, so test_mode drove the five
-# partitions and an inverter straight from its pin: 408 ps of slew at the slow corner against
-# 320. Each unbuffered input other than a clock that something reads gets a BUFx6f at its pin.
+# The flow's port buffering leaves out inputs under case analysis. Any such input other than a
+# clock and the two test signals above, that something reads, gets a BUFx6f at its pin.
 set held_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set held 0
 foreach bterm [$block getBTerms] {
@@ -26,8 +27,11 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set unbuffered 0
+  foreach load $loads {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} { incr unbuffered }
+  }
+  if {$unbuffered == 0} continue
   set buffer [odb::dbInst_create $block $held_master input_held_$held]
   set out [odb::dbNet_create $block [$net getName]_held]
   foreach load $loads {

@@ -1,12 +1,12 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Reads the final database of the base run (FOIL_ECO_FROM) with its extracted parasitics at
+# TIMING REPAIR ON THE ROUTED DATABASE
+# Reads the final database of the base run (FOIL_REPAIR_FROM) with its extracted parasitics at
 # both corners, repairs slew, setup and hold there, moves only new and resized cells, reroutes
 # only the nets whose pins changed, and writes the variant's final database, DEF, netlist and
-# SPEF. Run by the flow's 'run' target with FLOW_VARIANT=eco, so RESULTS_DIR is the variant's.
+# SPEF. Run by the flow's 'run' target with FLOW_VARIANT=repair, so RESULTS_DIR is the variant's.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set from $::env(FOIL_ECO_FROM)
+set from $::env(FOIL_REPAIR_FROM)
 read_db $from/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -17,15 +17,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $from/6_final.spef
 }
 
-proc ::foil_eco_report {when} {
-  utl::info FLW 981 "ECO $when:"
+proc ::foil_repair_report {when} {
+  utl::info FLW 981 "Repair $when:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  utl::info FLW 982 "ECO $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  utl::info FLW 982 "Repair $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
-foil_eco_report before
-set ::foil_eco_before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+foil_repair_report before
+set ::foil_repair_before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 set block [ord::get_db_block]
@@ -37,14 +37,14 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
   foreach suffix {odb def v spef sdc} {
     file copy -force $from/6_final.$suffix $::env(RESULTS_DIR)/6_final.$suffix
   }
-  utl::info FLW 980 "ECO: slack, slew and load met at every corner; the base layout stands."
+  utl::info FLW 980 "Repair: slack, slew and load met at every corner; the base layout stands."
   exit
 }
 
 # VT SWAP
 # Before the router's callbacks are set up, so that the swapped cells keep their wires:
 # a Vt flavor has the same footprint and pins.
-proc ::foil_eco_faster {master} {
+proc ::foil_repair_faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
       set faster [string range $master 0 end-[string length $from]]$to
@@ -61,12 +61,12 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
       if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
       set cell [get_name $lib_cell]
       # registers and clock gates keep their Vt, and with it their clock timing
-      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
+      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_repair_faster $cell]] eq ""} continue
       replace_cell [get_full_name $inst] $faster
       incr swapped
     }
   }
-  utl::info FLW 988 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
+  utl::info FLW 988 [format "Repair Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 
@@ -76,7 +76,7 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
 # parasitics stay on every net that repair leaves alone.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  proc ::foil_eco_margin {name} {
+  proc ::foil_repair_margin {name} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : 0}
   }
   remove_fillers
@@ -99,17 +99,17 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
   }
 
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin [foil_eco_margin SLEW_MARGIN] -cap_margin [foil_eco_margin CAP_MARGIN]
+    repair_design -slew_margin [foil_repair_margin SLEW_MARGIN] -cap_margin [foil_repair_margin CAP_MARGIN]
   }
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin [foil_eco_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
+    repair_timing -setup -setup_margin [foil_repair_margin SETUP_SLACK_MARGIN] -skip_pin_swap \
       -skip_buffer_removal
   }
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin [foil_eco_margin HOLD_SLACK_MARGIN] -allow_setup_violations
+    repair_timing -hold -hold_margin [foil_repair_margin HOLD_SLACK_MARGIN] -allow_setup_violations
   }
   # the flow's free sites beside each cell, for pin access
-  set pad [foil_eco_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
+  set pad [foil_repair_margin CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
   set_placement_padding -global -left $pad -right $pad
   detailed_placement
   foreach inst $locked {
@@ -148,18 +148,18 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
       incr open
     }
   }
-  utl::info FLW 983 "ECO: $added cells added, wires of $touched more nets removed, $open nets to route."
+  utl::info FLW 983 "Repair: $added cells added, wires of $touched more nets removed, $open nets to route."
   set_thread_count $::env(NUM_CORES)
   if {$open == 0} {
-    utl::info FLW 987 "ECO: no net to route; the wires stand."
+    utl::info FLW 987 "Repair: no net to route; the wires stand."
   } else {
     # A pin next to a moved or resized cell can lose its access point (DRT-1231) on a net whose
     # wires were kept. The error names the pin only in the log: that net loses its wires too, and
     # the router starts again.
-    set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}].log
+    set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_repair"}].log
     set cleared {}
     for {set round 1} {1} {incr round} {
-      if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+      if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
         break
       }
       set pins {}
@@ -178,17 +178,17 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
-        utl::warn FLW 986 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
+        utl::warn FLW 986 "Repair detailed route, round $round: wires of [$net getName] removed for $pin."
         incr removed
       }
       if {$round > 5 || $removed == 0} {
-        utl::error FLW 984 "ECO detailed route stopped: $error"
+        utl::error FLW 984 "Repair detailed route stopped: $error"
       }
     }
   }
   filler_placement $::env(FILL_CELLS)
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_repair_antennas.log
 
 # FINISH
 global_connect
@@ -202,16 +202,16 @@ write_spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-foil_eco_report after
+foil_repair_report after
 
 # NO WORSE THAN BEFORE
 # Repair decides on estimates for the nets that it changes. Where the extracted result misses
 # more than the base layout did, the base layout stands.
-lassign $::foil_eco_before setup hold slews loads
+lassign $::foil_repair_before setup hold slews loads
 if {[sta::worst_slack_cmd max] < min($setup, 0.0) || [sta::worst_slack_cmd min] < min($hold, 0.0)
     || [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $loads} {
   foreach suffix {odb def v spef sdc} {
     file copy -force $from/6_final.$suffix $::env(RESULTS_DIR)/6_final.$suffix
   }
-  utl::warn FLW 989 "ECO: the repaired layout misses more than the base layout; the base layout stands."
+  utl::warn FLW 989 "Repair: the repaired layout misses more than the base layout; the base layout stands."
 }

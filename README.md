@@ -60,11 +60,11 @@ runs/signoff.csv the recorded sign-off figures. The latest figures are from comm
   (`make fourstate`).
 - foil_tag: SIGNOFF PASS (tag-signoff-3).
 - foil_bank: routed clean (bank-route-4) with M5 straps over the register files and their own
-  clock buffers, closed by the scripted ECO stage with one Vt swap (bank-eco-4): SIGNOFF PASS
+  clock buffers, closed by the scripted timing repair stage with one Vt swap (bank-eco-4): SIGNOFF PASS
   (bank-signoff-3, 28 checks).
 - Flat timing passes in both modes at SS and FF (flat-2).
-- The timing ECO stage on the routed database (flow/common/eco.tcl, `make bank-eco`,
-  `make foil-eco`): Vt swap first, which needs no routing; repair and incremental routing only
+- The timing repair stage on the routed database (flow/common/repair.tcl, `make bank-repair`,
+  `make foil-repair`): Vt swap first, which needs no routing; repair and incremental routing only
   where that is not enough; the base layout kept when the repaired one misses more.
 
 ## What is open
@@ -95,7 +95,7 @@ Debian for `make model`.
 | `make model` | the two Murphi models |
 | `make fourstate` | four-state simulation of the top in Icarus |
 | `make bank-gds`, `make tag-gds`, `make foil-final` | the levels to GDS, stage by stage |
-| `make bank-eco-gds`, `make foil-eco` | the timing ECO on the routed database, and its GDS |
+| `make bank-repair-gds`, `make foil-repair` | the timing repair on the routed database, and its GDS |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
 
 `build/` is a link to a folder under /var/cache on a workstation; CI builds inside its clone.
