@@ -148,29 +148,50 @@ pass the clock while ``scan_en`` is high.
 Hand-off
 --------
 
-The build delivers these views of the block for each revision:
+``make handoff-base`` writes the views of the base revision into ``build/handoff/base``, and
+``make handoff-eco`` those of the next stepping into ``build/handoff/eco``. Both need the top's
+sign-off run of that revision first, because the parasitics and timing models are taken from
+its extraction. ``MANIFEST`` lists every file with its SHA-1.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the layout of ``foil`` with its partitions
-   * - LEF
-     - the abstract of ``foil``, and of each partition
-   * - Liberty
-     - a timing model of ``foil`` for each corner: SS (0.63 V, 100 C) and FF
-   * - netlist
-     - the final Verilog netlist
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for each mode: func and shift
+     - use in the shader core
+   * - ``foil.gds``
+     - the layout of ``foil`` with the partitions' layouts merged in
+     - stream-in at the core's GDS merge, DRC and LVS of the core
+   * - ``foil.lef``
+     - the abstract of ``foil``: outline, pins and the blockages of its routing layers
+     - the core's floorplan, placement and routing
+   * - ``foil_slow.lib``, ``foil_typical.lib``, ``foil_fast.lib``
+     - timing models of ``foil`` in functional mode at SS, TT and FF, with the clock insertion
+       delays of both clocks
+     - the core's timing at each corner and the balance of its clock trees
+   * - ``foil.v``
+     - the final netlist of the top, with the partitions as instances
+     - the core's netlist and its equivalence and gate-level runs
+   * - ``foil_bank/foil_bank.v``, ``foil_tag/foil_tag.v``
+     - the partitions' final netlists
+     - flat gate-level simulation and flat timing of the core
+   * - ``foil_slow.spef``, ``foil_typical.spef``, ``foil_fast.spef``
+     - the top's parasitics from sign-off's extraction at each corner
+     - flat timing of the core with the partitions' own views or netlists
+   * - ``foil.func.sdc``, ``foil.shift.sdc``
+     - the constraints of each mode as the timer holds them, with the input and output
+       delays referenced to a register clock pin of mean insertion delay
+     - the budgets of the core's paths to and from the block
+   * - ``foil_bank/``, ``foil_tag/``
+     - each partition's abstract (LEF) and timing models at SS, TT and FF
+     - flat timing of the core with the partitions as models
 
 Two revisions are delivered: the base stepping and the next stepping, made by an ECO inside the
 banks. Both keep every rule of the Kriens-FOIL interface. The next stepping may grant a fragment
-of a quad before an earlier fragment of that quad that shares no pixel with it.
+of a quad before an earlier fragment of that quad that shares no pixel with it. The two
+revisions have the same outline, pins, top-level netlist and partition abstracts of
+``foil_tag``, so the core needs no change in its floorplan to take either.
 
 The SRAM macros have typical-only timing views. The block is timed with a 10% derate on them, and
-every figure that rests on their timing is an estimate.
+every figure that rests on their timing is an estimate: the slow and fast Liberty models of
+``foil`` and of both partitions, and every slack in the run records.
