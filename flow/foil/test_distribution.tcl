@@ -5,24 +5,25 @@
 # along the channels, and one buffer at each partition pin group. The top's own loads of
 # scan_en stay on the tree that repair built for them.
 
+# The hook runs inside a proc, so what the procs below share is global.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set repeater_step [expr {60 * $dbu}]
+set ::foil_test_dbu $dbu
+set ::foil_test_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set ::foil_test_step [expr {60 * $dbu}]
 set group_radius [expr {40 * $dbu}]
 
-set partition_boxes {}
+set ::foil_test_partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::foil_test_partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
 proc inside_partition {x y} {
-  global partition_boxes dbu
-  set halo [expr {2 * $dbu}]
-  foreach box $partition_boxes {
+  set halo [expr {2 * $::foil_test_dbu}]
+  foreach box $::foil_test_partitions {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} { return 1 }
   }
@@ -36,8 +37,8 @@ proc pin_center {iterm} {
 
 # A placed BUFx6f named NAME at (x, y), driving a new net NAME_out.
 proc add_buffer {name x y input} {
-  global block buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::foil_test_buffer $name]
   set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -49,11 +50,10 @@ proc add_buffer {name x y input} {
 # The corners and repeater points of an L path from (x0, y0) to (x1, y1), with the corner
 # taken so that no repeater falls inside a partition.
 proc path_points {x0 y0 x1 y1} {
-  global repeater_step
   foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
     lassign $corner xc yc
     set length [expr {abs($yc - $y0) + abs($xc - $x0) + abs($y1 - $yc) + abs($x1 - $xc)}]
-    set count [expr {int(ceil(double($length) / $repeater_step)) - 1}]
+    set count [expr {int(ceil(double($length) / $::foil_test_step)) - 1}]
     set points {}
     set blocked 0
     for {set i 1} {$i <= $count} {incr i} {
