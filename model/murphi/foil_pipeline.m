@@ -14,13 +14,20 @@ const
   STALE_BUDGET: 1;
   GEN_MAX: 7;
 
+  -- Stepping: 0 is the first, 1 the next, which examines an arrival whose covered
+  -- pending counts are all zero at once, past a nonempty list.
+  NEXT_STEPPING: 0;
+
   -- Broken variants, 0 in the checked model. BROKEN_LOCK_LATE sets lock entries
   -- one cycle after the decision, BROKEN_STALE_COMPARE leaves out the compare
   -- with the unlock accepted one cycle earlier, BROKEN_FORWARD uses the count
-  -- store's read data without the forward register.
+  -- store's read data without the forward register. BROKEN_ARRIVAL_READ, for the
+  -- next stepping, takes the all-zero test of the grant on arrival from the
+  -- count store's read data without the forward register.
   BROKEN_LOCK_LATE: 0;
   BROKEN_STALE_COMPARE: 0;
   BROKEN_FORWARD: 0;
+  BROKEN_ARRIVAL_READ: 0;
 
 type
   Lane: 0..N_LANE-1;
@@ -286,7 +293,11 @@ var taken_engine: array [Engine] of 0..N_LANE;
 var s: SlotIndex;
 var h: Entry;
 var f: FragId;
-var granted: boolean;
+var past_list: boolean;
+var examine: boolean;
+var kept_tail: Entry;
+var zero_test: CountWord;
+var open_slot: SlotIndex;
 var overlap: boolean;
 var accepted: boolean;
 var unlock_lane: 0..N_LANE;
@@ -329,6 +340,16 @@ begin
     undefine channel.tag;
   end;
 
+  -- WAIT-QUEUE FREE VECTOR
+  -- A granted entry is freed one edge after its decision and allocated from the next edge on.
+  for l: Lane do
+    for q: Entry do
+      if busy[l][q] & frag[wait[l][q].tag].state = F_DECIDED then
+        busy[l][q] := false;
+      end;
+    end;
+  end;
+
   -- DECISION CYCLE, LANE 0 FIRST
   for l: Lane do
     written[l] := false;
@@ -350,7 +371,15 @@ begin
       for p: Pixel do
         assert data.count[p] = counted_on(l, w, p) "pending count read does not match the fragments counted";
       end;
-      granted := false;
+      past_list := false;
+
+      -- Free lock entry: an entry cleared in this cycle is free from the next
+      open_slot := N_LOCK;
+      for t: Slot do
+        if open_slot = N_LOCK & !old_lock[t].valid & !old_lock[t].armed & t != taken_slot then
+          open_slot := t;
+        end;
+      end;
 
       if op[l].kind = OP_UNLOCK then
         s := op[l].slot;
@@ -365,50 +394,71 @@ begin
         frag[f].counted := false;
         frag[f].state := F_DONE;
       elsif op[l].kind = OP_ARRIVAL then
-        f := wait[l][op[l].entry].tag;
+        e := op[l].entry;
+        f := wait[l][e].tag;
+
+        -- All-zero condition, before the arrival's own increment
+        if NEXT_STEPPING = 1 & data.nonempty then
+          if BROKEN_ARRIVAL_READ = 1 then
+            zero_test := read_data[l];
+          else
+            zero_test := data;
+          end;
+          past_list := forall p: Pixel do !wait[l][e].pixels[p] | zero_test.count[p] = 0 end;
+        end;
+
         for p: Pixel do
-          if frag[f].pixels[p] then
+          if wait[l][e].pixels[p] then
             data.count[p] := data.count[p] + 1;
           end;
         end;
         frag[f].counted := true;
         frag[f].state := F_WAITING;
         if data.nonempty then
-          wait[l][data.tail].link := op[l].entry;
-          data.tail := op[l].entry;
+          wait[l][data.tail].link := e;
+          kept_tail := data.tail;
+          data.tail := e;
         else
           data.nonempty := true;
-          data.head := op[l].entry;
-          data.tail := op[l].entry;
+          data.head := e;
+          data.tail := e;
         end;
       end;
 
-      -- Examine the head: an arrival only when its list was empty
-      if data.nonempty & (op[l].kind != OP_ARRIVAL | data.head = op[l].entry) then
-        h := data.head;
+      -- Examine the head, or the arrival itself when its list was empty or it passes the list
+      examine := past_list | (data.nonempty & (op[l].kind != OP_ARRIVAL | data.head = op[l].entry));
+      if examine then
+        if past_list then
+          h := op[l].entry;
+        else
+          h := data.head;
+        end;
         f := wait[l][h].tag;
-        for g: FragId do
-          if g < f & frag[g].lane = l & frag[g].word = w then
-            assert frag[g].state != F_ARRIVING & frag[g].state != F_WAITING & frag[g].state != F_INTAKE
-              "head is not the oldest waiting fragment of its quad";
+        assert frag[f].state = F_WAITING "examined entry holds no waiting fragment";
+        if !past_list then
+          for g: FragId do
+            if g < f & frag[g].lane = l & frag[g].word = w then
+              assert frag[g].state != F_ARRIVING & frag[g].state != F_WAITING & frag[g].state != F_INTAKE
+                "head is not the oldest waiting fragment of its quad";
+            end;
           end;
         end;
         overlap := exists t: Slot do
           lock[t].valid & lock[t].lane = l & lock[t].word = w & overlaps(lock[t].pixels, wait[l][h].pixels)
           & !(op[l].kind = OP_UNLOCK & t = op[l].slot)
         end;
-        s := N_LOCK;
-        for t: Slot do
-          if s = N_LOCK & !lock[t].valid & !lock[t].armed & t != taken_slot then
-            s := t;
-          end;
-        end;
+
+        -- A refused arrival past the list stays appended, and the mark belongs to the head.
         if overlap then
-          mark[l][w] := false;
-          undefine mark_engine[l][w];
-        elsif s = N_LOCK | engine_credit[wait[l][h].engine] <= taken_engine[wait[l][h].engine] then
-          mark[l][w] := true;
-          mark_engine[l][w] := wait[l][h].engine;
+          if !past_list then
+            mark[l][w] := false;
+            undefine mark_engine[l][w];
+          end;
+        elsif open_slot = N_LOCK | engine_credit[wait[l][h].engine] <= taken_engine[wait[l][h].engine] then
+          if !past_list then
+            mark[l][w] := true;
+            mark_engine[l][w] := wait[l][h].engine;
+          end;
         else
           -- Grant: order and ownership against every earlier fragment
           for g: FragId do
@@ -416,7 +466,7 @@ begin
               assert frag[g].state = F_DONE "fragment granted before an earlier one on its pixel was unlocked";
             end;
           end;
-          granted := true;
+          s := open_slot;
           grants_now := grants_now + 1;
           taken_slot := s;
           taken_engine[wait[l][h].engine] := taken_engine[wait[l][h].engine] + 1;
@@ -436,8 +486,11 @@ begin
           next_grant[l].tag := f;
           granted_in[l] := true;
           head_read[l] := h;
-          busy[l][h] := false;
-          if data.tail = h then
+
+          -- An arrival granted past the list leaves the list and the mark as they were.
+          if past_list then
+            data.tail := kept_tail;
+          elsif data.tail = h then
             data.nonempty := false;
             undefine data.head;
             undefine data.tail;
@@ -727,6 +780,54 @@ end;
 invariant "engine credits conserved"
   forall g: Engine do engine_credit[g] + undelivered(g) = ENGINE_CREDITS end;
 
+function in_queue(f: FragId): boolean;
+begin
+  return frag[f].state = F_ARRIVING | frag[f].state = F_WAITING | frag[f].state = F_DECIDED;
+end;
+
+function queued(l: Lane): FragCount;
+var n: FragCount;
+begin
+  n := 0;
+  for f: FragId do
+    if in_queue(f) & frag[f].lane = l then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function allocated(l: Lane): 0..N_WAIT;
+var n: 0..N_WAIT;
+begin
+  n := 0;
+  for e: Entry do
+    if busy[l][e] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "wait-queue entries match the queued fragments"
+  forall l: Lane do
+    (forall e: Entry do
+       busy[l][e] -> (in_queue(wait[l][e].tag) & frag[wait[l][e].tag].lane = l)
+     end)
+    & queued(l) = allocated(l)
+  end;
+
+function passed_waiting(): boolean;
+begin
+  return exists f: FragId do exists g: FragId do
+    g < f & frag[g].state = F_WAITING & locked(f)
+    & frag[g].lane = frag[f].lane & frag[g].word = frag[f].word
+  end end;
+end;
+
+invariant "first stepping decides the fragments of a quad in order"
+  NEXT_STEPPING = 1 | !passed_waiting();
+
 liveness "every fragment is granted and unlocked"
   all_done();
 
@@ -744,3 +845,7 @@ cover "decided grant waits as unsent"
 
 cover "head refused and marked"
   exists l: Lane do exists w: Word do mark[l][w] & !free_slot() end end;
+
+-- True by definition in the first stepping
+cover "arrival granted past a waiting fragment of its quad"
+  NEXT_STEPPING = 0 | passed_waiting();
