@@ -3,10 +3,17 @@
 # It writes views of the partitions as globally placed, so on a workstation it runs with
 # BUILD=build/ci, where they cannot replace the partitions' own.
 
-# Sign-off checks on every level. Mutants join once the bench passes.
+# Sign-off checks on every level. Mutants join once the bench passes. Each run builds the bench
+# three times (bench, coverage, mutants), and every build waits on one long compile of the
+# bench's main process: a run needs 12 cores for the three to start together.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS := foil foil_bank foil_tag
-CI_SIGNOFF_CORES ?= 2
+CI_SIGNOFF_CORES ?= 12
+
+# Each step adds its name, start, end and exit status to CI_TIMES.
+CI_TIMES ?= $(BUILD)/ci-times
+ci_timed = start=$$(date +%s); $(2); status=$$?; \
+	mkdir -p $(dir $(CI_TIMES)); echo "$(1) $$start $$(date +%s) $$status" >> $(CI_TIMES); exit $$status
 
 .PHONY: check ci-signoff ci-partition-bank ci-partition-tag ci-views ci-top ci-top-check ci-top-early ci-floorplan
 
@@ -16,33 +23,42 @@ check: ci-signoff ci-partition-bank ci-partition-tag ci-top-check ci-top-early c
 ci-signoff: $(addprefix ci-signoff-,$(CI_LEVELS))
 
 ci-signoff-%:
-	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$*-ci -j $(CI_SIGNOFF_CORES)
+	@$(call ci_timed,signoff-$*,signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$*-ci -j $(CI_SIGNOFF_CORES))
 
-# Both partitions through global placement, with their flow checks and early sign-off. Each
-# partition flow runs one stage at a time, since the flow's rules for a stage's SDC race
-# under -j; the two run side by side.
-ci-partition-bank:
-	$(MAKE) -j1 --no-print-directory ci-bank
+# PARTITIONS
+# Each partition through global placement, one flow stage at a time, since the flow's rules for
+# a stage's SDC race under -j. The flow check, the early sign-off and the views for the top then
+# read the placed database side by side.
+ci-gp-%:
+	@$(call ci_timed,$*-gp,$(MAKE) -j1 --no-print-directory $*-gp)
 
-ci-partition-tag:
-	$(MAKE) -j1 --no-print-directory ci-tag
+ci-check-%: ci-gp-%
+	@$(call ci_timed,$*-check,$(MAKE) -j1 --no-print-directory $*-check STAGE=3_3_place_gp)
 
+ci-early-%: ci-gp-%
+	@$(call ci_timed,$*-early,$(MAKE) -j1 --no-print-directory $*-early STAGE=3_3_place_gp)
+
+ci-partition-bank: ci-check-bank ci-early-bank
+ci-partition-tag: ci-check-tag ci-early-tag
+
+# TOP
 # The top through detailed placement, on views of the partitions as globally placed
-ci-views: ci-partition-bank ci-partition-tag
-	$(MAKE) --no-print-directory bank-views VIEW_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory tag-views VIEW_STAGE=3_3_place_gp
+ci-views-%: ci-gp-%
+	@$(call ci_timed,$*-views,$(MAKE) -j1 --no-print-directory $*-views VIEW_STAGE=3_3_place_gp)
+
+ci-views: ci-views-bank ci-views-tag
 
 ci-top: ci-views
-	$(MAKE) --no-print-directory foil-place
+	@$(call ci_timed,foil-place,$(MAKE) -j1 --no-print-directory foil-place)
 
 ci-top-check: ci-top
-	$(MAKE) --no-print-directory foil-check
+	@$(call ci_timed,foil-check,$(MAKE) -j1 --no-print-directory foil-check)
 
 ci-top-early: ci-top
-	signoff run signoff/foil.toml --early $(FOIL_BUILD)/placed.odb -D build=$(BUILD) -j $(CI_SIGNOFF_CORES)
+	@$(call ci_timed,foil-early,signoff run signoff/foil.toml --early $(FOIL_BUILD)/placed.odb -D build=$(BUILD) -j $(CI_SIGNOFF_CORES))
 
 # Floorplan and scan targets on the placed databases
-ci-floorplan: ci-top
-	scripts/check_floorplan --top $(FOIL_BUILD)/placed.odb \
+ci-floorplan: ci-top ci-gp-bank ci-gp-tag
+	@$(call ci_timed,floorplan-check,scripts/check_floorplan --top $(FOIL_BUILD)/placed.odb \
 		--partition foil_bank $(BANK_RESULTS)/3_3_place_gp.odb \
-		--partition foil_tag $(TAG_RESULTS)/3_3_place_gp.odb
+		--partition foil_tag $(TAG_RESULTS)/3_3_place_gp.odb)

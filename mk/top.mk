@@ -26,10 +26,23 @@ FOIL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FOIL_DONT_USE)" \
 	$(FOIL_ORFS_ARGS)
 
+# SOURCES BY CONTENT
 # The partitions' views count too: the flow rebuilds every stage when they change, and the
-# copies below must follow it.
-FOIL_SOURCES := $(wildcard rtl/*.v) constraints/foil.func.sdc $(wildcard flow/foil/*) \
+# copies below must follow it. The stamp holds a digest of the sources and is rewritten only
+# when that changes, so that make sees a new date only on new content. With FOIL_STAGE_ADOPT=1
+# it takes the date of the synthesized netlist, and the built stages stand as they are.
+FOIL_SOURCES = $(wildcard rtl/*.v) constraints/foil.func.sdc $(wildcard flow/foil/*) \
 	$(wildcard $(FOIL_BANK_VIEWS)/foil_bank* $(FOIL_TAG_VIEWS)/foil_tag*)
+FOIL_SOURCES_STAMP := $(FOIL_BUILD)/stamps/sources
+
+$(FOIL_SOURCES_STAMP): FORCE
+	@mkdir -p $(@D)
+	@for file in $(FOIL_SOURCES); do printf '%s ' "$${file#$(BUILD)/}"; sha1sum < $$file; done | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "foil: sources changed"; fi
+	@if [ "$${FOIL_STAGE_ADOPT:-0}" = 1 ] && [ -f $(FOIL_BUILD)/synth.v ]; then touch -r $(FOIL_BUILD)/synth.v $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: foil-synth foil-floorplan foil-place foil-cts foil-route foil-final foil-repair foil-clean
 
@@ -42,7 +55,7 @@ foil-final: $(FOIL_BUILD)/final.gds
 foil-repair: $(FOIL_BUILD)/repair.gds
 
 # Each stage starts clean, since the flow does not track its hook scripts.
-$(FOIL_BUILD)/synth.v: $(FOIL_SOURCES)
+$(FOIL_BUILD)/synth.v: $(FOIL_SOURCES_STAMP)
 	$(FOIL_ORFS) clean_synth
 	$(FOIL_ORFS) synth
 	cp $(FOIL_RESULTS)/1_2_yosys.v $@
@@ -97,6 +110,7 @@ foil-clean:
 	rm -rf $(FOIL_BUILD)/results $(FOIL_BUILD)/logs $(FOIL_BUILD)/objects $(FOIL_BUILD)/reports
 	rm -f $(FOIL_BUILD)/synth.v $(FOIL_BUILD)/floorplan.odb $(FOIL_BUILD)/placed.odb
 	rm -f $(FOIL_BUILD)/cts.odb $(FOIL_BUILD)/routed.odb $(FOIL_BUILD)/final.gds $(FOIL_BUILD)/repair.gds
+	rm -rf $(FOIL_BUILD)/stamps
 
 # Bump array for the drop analysis, from the floorplan's grid
 .PHONY: foil-bumps

@@ -2,7 +2,7 @@
 # Usage: stage.sh STAMP "FILES" "SECTIONS" "OUTPUTS" COMMAND...
 # FILES count by content, SECTIONS are FILE:NAME pairs of a configuration file's "# NAME" parts
 # (HEAD is what stands before the first, and _ stands for a space), and OUTPUTS must all exist
-# for a stage to stand.
+# for a stage to stand. STAMP is BUILD/LEVEL/stamps/NAME, where BUILD is the build folder.
 set -euo pipefail
 
 stamp=$1
@@ -18,12 +18,42 @@ section() {
   ' "$1"
 }
 
+# PLACES
+# The digest names the repository and the build folder as ROOT and BUILD, so that a clone or a
+# build folder elsewhere keeps its stages. Each has its name as given and the one with links
+# resolved, since make's CURDIR and abspath write either.
+mkdir -p "$(dirname "$stamp")"
+build=$(dirname "$(dirname "$(dirname "$stamp")")")
+root=$(cd "$(dirname "$0")/../.." && pwd -P)
+places=()
+for name in "$build" "$PWD/$build" "$(pwd -P)/$build" "$(cd "$build" && pwd -P)"; do
+  case $name in /*) places+=("$name" BUILD) ;; esac
+done
+places+=("$root" ROOT "$PWD" ROOT)
+
+relative() {
+  local text=$1 index
+  for ((index = 0; index < ${#places[@]}; index += 2)); do
+    text=${text//"${places[index]}"/${places[index + 1]}}
+  done
+  printf '%s' "$text"
+}
+
 # DIGEST
-# A missing input fails here rather than hash as empty.
-digest=$(
+# A missing input fails here rather than hash as empty. The former digest named files by their
+# base name and took the command with its absolute paths.
+digest() {
+  local form=$1 file name command
+  shift
   for file in $files; do
     [ -f "$file" ] || { echo "stage: no input $file" >&2; exit 1; }
-    printf '%s ' "$(basename "$file")"
+    if [ "$form" = current ]; then
+      case $file in /*) name=$file ;; *) name=$PWD/$file ;; esac
+      name=$(relative "$name")
+    else
+      name=$(basename "$file")
+    fi
+    printf '%s ' "$name"
     sha1sum < "$file"
   done
   for pair in $sections; do
@@ -32,9 +62,15 @@ digest=$(
     section "${pair%%:*}" "${name//_/ }" | tr '\n' ' ' | sed 's/  */ /g'
     echo
   done
-  printf '%s\n' "$*" | sed 's/NUM_CORES=[0-9]*//'
-) || exit 1
-digest=$(printf '%s' "$digest" | sha1sum | cut -c1-40)
+  command=$*
+  [ "$form" = current ] && command=$(relative "$command")
+  printf '%s\n' "$command" | sed 's/NUM_CORES=[0-9]*//'
+}
+checksum() {
+  printf '%s' "$1" | sha1sum | cut -c1-40
+}
+digest=$(digest current "$@") || exit 1
+digest=$(checksum "$digest")
 
 # UP TO DATE
 standing=1
@@ -46,9 +82,19 @@ if [ $standing = 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; th
   exit 0
 fi
 
-# Results built before the stamps existed are taken as they stand with FOIL_STAGE_ADOPT=1.
+# A stamp that holds the former digest of the same inputs takes the current one.
+if [ $standing = 1 ] && [ -f "$stamp" ]; then
+  former=$(digest former "$@") || exit 1
+  if [ "$(cat "$stamp")" = "$(checksum "$former")" ]; then
+    echo "$digest" > "$stamp"
+    echo "stage $(basename "$stamp"): inputs unchanged, stamp renewed"
+    exit 0
+  fi
+fi
+
+# Results built before the stamps existed, or in another folder, are taken as they stand with
+# FOIL_STAGE_ADOPT=1.
 if [ $standing = 1 ] && [ "${FOIL_STAGE_ADOPT:-0}" = 1 ]; then
-  mkdir -p "$(dirname "$stamp")"
   echo "$digest" > "$stamp"
   echo "stage $(basename "$stamp"): results adopted"
   exit 0
@@ -56,7 +102,6 @@ fi
 
 # RUN
 # The stamp goes first, so that a stopped run is redone.
-mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
 "$@"
 for output in $outputs; do

@@ -90,7 +90,7 @@ Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants on every level, the bank through global placement with its flow check, the top through placement on partition views, `signoff run --early` on every level, and the floorplan check |
+| `make check` | the test command run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants on every level, both partitions through global placement with their flow checks, the top through placement on partition views, `signoff run --early` on every level, and the floorplan check |
 | `make tb-all` | the twelve bench runs on the RTL in Verilator |
 | `make model` | the two Murphi models |
 | `make fourstate` | four-state simulation of the top in Icarus |
@@ -99,3 +99,34 @@ Debian for `make model`.
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
 
 `build/` is a link to a folder under /var/cache on a workstation; CI builds inside its clone.
+
+The partitions' stages redo a stage only when the content of its inputs changes. The digest
+names the repository and the build folder by role, so another clone or `BUILD=build/ci` keeps
+the stages that stand. The top's stages follow a digest of its RTL, SDC, flow scripts and the
+partitions' views. A stamp written before paths were taken out of the digest is renewed on the
+next run if its inputs are unchanged. Results built elsewhere, or before the stamps, are taken
+as they stand with `FOIL_STAGE_ADOPT=1` (for example `FOIL_STAGE_ADOPT=1 make bank-layout
+tag-layout foil-route`).
+
+CI runs the steps of `make check` side by side on 12 cores and prints each one's wall time
+(also kept in build/ci-times). The sign-off runs are the longest steps. Each builds the bench
+three times, and each build waits on one compile of the bench's main process, which Verilator
+emits as a single 13.8 MB function. Times in a fresh clone of `db27422`, on a machine that other
+jobs loaded to 13 to 19:
+
+| step | start, s | end, s | wall, s |
+|---|---|---|---|
+| signoff --only lock,design,bench,coverage,mutants, foil | 0 | 1267 | 1267 |
+| the same, foil_bank | 0 | 1178 | 1178 |
+| the same, foil_tag | 0 | 1037 | 1037 |
+| foil_bank synthesis, floorplan and global placement | 0 | 559 | 559 |
+| foil_tag synthesis, floorplan and global placement | 0 | 362 | 362 |
+| flow check, `--early` and views of each partition, side by side | 362, 559 | 406, 601 | 44, 42 |
+| foil synthesis, floorplan and placement | 600 | 1187 | 587 |
+| foil flow check | 1187 | 1300 | 113 |
+| foil `--early` | 1187 | 1221 | 34 |
+| floorplan check | 1187 | 1200 | 13 |
+| make check | 0 | 1300 | 1300 |
+
+The same checks took 2906 s before the steps ran side by side, with 2 cores for each sign-off
+run.
