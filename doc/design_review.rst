@@ -177,3 +177,146 @@ Left open
 
 The review did not settle whether the next stepping's change fits in 150 added and 300 moved
 cells per bank. Only the ECO run itself shows it.
+
+Review of the next stepping
+---------------------------
+
+The next stepping's change (Kriens-FOIL specification, Steppings, and the patch to
+``foil_bank_lane`` in eco/) was reviewed in the same way, with only the requirements, the
+specification, the interface note and the patch at hand. Each case was worked through the patch
+cycle by cycle, from the lane's operation select to the count write, the wake-pending vector and
+the wait-queue read. The patch was also held against the requirement as written, which has the
+next stepping grant a fragment "on arrival, without writing it to the wait queue, when its covered
+pixels show no pending fragment and the lock table has room".
+
+No fault of the patch's logic was found. ECO-1 and ECO-2 are places where the patch departs from
+the requirement's text, ECO-3 is a fault of the interface note that the next stepping makes
+common, and ECO-4 and ECO-5 are wording. Each finding names a proposed directed run of the
+top-level testbench on the next stepping (stepping 1), and each stays open until that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - ECO-1
+     - A lane holds 64 waiting fragments, 63 on one pixel of word 5 behind one lock and one on
+       word 7. 46 lock entries are free and every engine has credits. A fragment then arrives on
+       free pixels of word 7, and another on the idle word 9. Both meet the requirement's
+       condition, but neither is selected, because an arrival needs a free wait-queue entry. They
+       stay in the intake FIFO until an unlock lets a waiting fragment go, and both rasterizer
+       ports stall once the lane's FIFO fills. The patch writes every arrival's tag to the
+       wait-queue SRAM and frees the entry of a fragment granted on arrival one edge after the
+       grant. The fragment is therefore written to the wait queue and only kept out of its quad's
+       wait list.
+     - medium
+     - None in the patch. The counts are known only one edge after the wait-queue write must be
+       issued, and a refused arrival must still be appended, so the entry cannot be left out
+       within the ECO's limits. The specification is to state that the requirement's wait queue
+       is read as the quad's wait list, and the interface note that an arrival waits for a free
+       wait-queue entry in both steppings. The reading must be accepted before the ECO revision
+       is handed over.
+     - ``+test=eco_wait_queue_full`` under stepping 1 (proposed). Both fragments must be granted
+       once an entry is free, and none lost.
+     - open
+   * - ECO-2
+     - Engine 2 has no grant credit, since 32 of the bank's grants wait in its queue. Word 2 holds
+       W on pixel 0 behind a lock, and A for engine 2 arrives on pixel 1. The lock table has room,
+       so the requirement grants A, but the patch also needs a credit for A's engine. A is
+       appended behind W without a mark. When the credits return it is still not granted, and it
+       goes only after W's lock is unlocked and W is granted. The same happens when the other lane
+       takes the last entry or credit in A's cycle, so room is judged after lane 0's claim.
+     - low
+     - None in the patch. The credit keeps the tag partition's grant queue within its 128 words
+       (DR-5), and retrying an arrival that is not the head would need a second mark for each
+       quad. The specification already gives both conditions and is to say that they go beyond
+       the requirement's text.
+     - ``+test=eco_no_credit`` and ``+test=eco_last_entry`` under stepping 1 (proposed).
+     - open
+   * - ECO-3
+     - On word 3, L on pixel 0 is locked and W on pixel 0 waits. A on pixel 1 is granted on
+       arrival, and B on pixel 1 then waits behind W. A's unlock examines the head W, which
+       still overlaps L, so B stays behind W until L is unlocked, however long that takes. None of
+       the competition listed in the interface note (Engine ports, Latency) is present, yet B, the
+       next fragment waiting on pixel 1, is not granted within 11 cycles. The first stepping shows
+       the same when a fragment blocked on another pixel arrives between A and B, but there the
+       blocking fragment is always later than A.
+     - medium
+     - The latency rule (Kriens-FOIL interface, Engine ports) now requires that the fragment is the
+       first waiting fragment of its quad when the unlock takes effect, in both steppings, and the
+       bench's latency check is to apply only then. Waking a fragment behind the head would need a walk of the list and is outside
+       the ECO.
+     - ``+test=eco_latency_behind_head`` under stepping 1 (proposed), and its first-stepping
+       form with the blocking fragment arriving between A and B.
+     - open
+   * - ECO-4
+     - A fragment with an empty cover arrives for engine 2, which has no credit, on word 2, whose
+       list holds a waiting fragment. The specification (Steppings) says that such a fragment
+       always meets the condition and is granted on arrival, and the interface note (Rasterizer
+       ports) that it is granted on arrival in the next stepping. It is appended and granted
+       after the waiting fragment.
+     - low
+     - Both sentences now say that it is granted on arrival when a lock entry and a credit for its
+       engine are free.
+     - ``+test=eco_empty_cover`` under stepping 1 (proposed).
+     - open
+   * - ECO-5
+     - Lane 0 takes the last lock entry in the cycle in which lane 1 examines an arrival past a
+       nonempty list. The specification's Lock table section says that lane 1's head is then
+       marked, and its Wake-pending vector section that a grant that leaves a list nonempty marks
+       the quad. In the next stepping the arrival is appended without a mark, and a grant on
+       arrival leaves the list nonempty with the mark untouched. Only the Steppings section gives
+       this rule.
+     - low
+     - Both sections now refer to the Steppings section for an arrival examined past a nonempty
+       list.
+     - ``+test=eco_last_entry`` under stepping 1 (proposed), as for ECO-2.
+     - open
+
+Found sound
+~~~~~~~~~~~
+
+These points of the next stepping were checked and found sound:
+
+- An unlock and an arrival on one quad in one cycle. The unlock takes the slot, and the arrival
+  follows one cycle later through the forward register with the decremented counts and the
+  cleared lock, so it is granted on arrival when the unlock released its only blocker.
+- Two fragments of one lane on one edge and one quad. The second reads the first's write from the
+  forward register, so it is appended when it shares a pixel with the first and is granted on
+  arrival otherwise. When both lanes examine arrivals at once, the bank sees each arrival's own
+  cover, engine and credit flags, and lane 0 takes entries and credits first as before.
+- A stale unlock between a grant on arrival and a later arrival on the same quad. It takes the slot
+  and leaves it empty, and the later arrival reads the SRAM word that the grant wrote. A stale
+  repeat of a freed entry's old handle fails the gen check whether or not a grant on arrival has
+  taken the entry again.
+- An arrival refused for a credit or an entry is appended with its link and leaves the head's mark
+  and engine alone. The mark set by the grant of the head ahead of it retries it.
+- An unlock that examines the head in the cycle after a grant on arrival. The tail was kept, so the
+  unlock sees head equal to tail and empties the list with head 0. The link written into the old
+  tail is rewritten by the next append before that entry can be a head that is not the tail, so
+  it is not read.
+- Parity. The held word's parity corrected by the parity of the read tail XOR the new entry equals
+  the even parity of the word written. The forward register carries that word, and later SRAM
+  reads raise no parity event.
+- The wait-queue entry with one entry free. The tag is read at edge 6 and loaded at edge 7, and
+  the entry can be allocated again only from the select after edge 7, so it is not overwritten
+  before it is read. The lane then takes one arrival every three cycles, as the first stepping
+  does for grants on an empty list.
+- The debug read of the count word, at once through the forward register or later from the SRAM,
+  shows the granted fragment's counts, the head, tail and bit 40 as read, and good parity.
+- A grant on arrival cannot overtake an earlier fragment on a shared pixel, because that
+  fragment's count stays above zero until its unlock. The patch adds no flop and leaves the
+  conflict event as it was.
+
+Left open in the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The patch adds an XOR and a 2:1 mux after the parity tree on the count loop's parity bit.
+  Their delay against the loop's 880 ps is shown only by the ECO run's timing.
+- The bank's allocation of entries and credits lies outside the patch and was taken from the
+  specification.

@@ -91,9 +91,10 @@ The rasterizer must keep these rules:
 - Fragments of one quad are presented in primitive order across both ports.
 - Once ``valid`` is high, ``data`` is held until the transfer.
 
-A fragment with an empty cover (0000) is accepted, granted in its turn and must be unlocked like
-any other. A port whose seq goes backwards is counted (``ERR.SEQ0`` or ``ERR.SEQ1`` and
-``SEQ_ERRORS``), and the fragment is kept and processed.
+A fragment with an empty cover (0000) is accepted, granted in its turn (in the next stepping on
+arrival when a lock entry and a credit for its engine are free, see Steppings) and must be unlocked like any other. A port whose seq goes backwards is
+counted (``ERR.SEQ0`` or ``ERR.SEQ1`` and ``SEQ_ERRORS``), and the fragment is kept and
+processed.
 
 Acceptance order. The fragments accepted on one edge are ordered port 0 first, except where both
 name the same quad and port 1's seq is older than port 0's, which puts port 1 first. Fragments
@@ -159,9 +160,55 @@ indexes the bank's lock table and gen counts that entry's reuse.
 
 Latency. Counting the ``clk_core`` edge at which an unlock transfer completes as edge 1, the grant
 of the next fragment waiting on that pixel is presented at its engine port (``grant_valid`` high)
-after edge 10 at the earliest and after edge 11 at the latest, where nothing else competes for the
-same bank: no unlock of another engine to that bank in the same cycles, a free lock entry, a
+after edge 10 at the earliest and after edge 11 at the latest, where that fragment is the first
+waiting fragment of its quad when the unlock takes effect and nothing else competes for the same
+bank: no unlock of another engine to that bank in the same cycles, a free lock entry, a
 grant credit for the engine and its grant port ready.
+
+A fragment is granted on arrival when, as its bank enters it, no earlier fragment waits or is
+locked on any of its covered pixels and, in the first stepping only, no earlier fragment of its
+quad waits. Counting the edge at which its rasterizer transfer completes as edge 1, it is
+presented at its engine port after edge 10, in both steppings, where nothing else competes: no
+other fragment and no unlock for its bank in the same cycles, no grant of another bank to the same
+engine at the same time, a free lock entry, a grant credit for its engine and its grant port
+ready. Each case below adds exactly one edge, so that the grant is presented after edge 11:
+
+- Two fragments of one bank accepted on one edge: in different lanes (quad qx[0]) the fragment
+  with qx[0] = 0 comes first, in one lane the first in acceptance order.
+- An unlock for a quad of its lane taken at an engine port on the same edge. The unlock takes
+  effect first, so a fragment whose only blocker it releases is granted on arrival.
+- Grants of two banks to one engine at the same time: the tag partition's round robin passes one
+  first.
+
+An unlock for the same pixel taken on the edge after the arrival is not seen by it. The fragment
+waits and is granted as the next fragment waiting on that pixel, with the unlock's latency above.
+
+Steppings
+---------
+
+FOIL is delivered in two steppings with the same ports, registers and formats, and no register
+tells them apart. They differ only for a fragment whose covered pixels have no pending fragment
+while an earlier fragment of its quad waits on other pixels:
+
+- In the first stepping it waits in its quad's list. The fragments of one quad are decided in
+  acceptance order.
+- In the next stepping it is granted on arrival when a lock entry and a grant credit for its
+  engine are free, with the latency given under Engine ports.
+
+A fragment granted on arrival in the next stepping is counted in the pending counts of its pixels
+and takes a lock entry like any grant, but it never joins its quad's wait list. A count-word
+debug read shows its counts, while the head, tail and bit 40 stay as the earlier fragments left
+them. CONFLICTS follows the same rule in both steppings.
+
+A fragment that meets the condition but finds no free lock entry or no grant credit (for
+example a fragment with qx[0] = 1 when a fragment with qx[0] = 0 of its bank takes the last entry
+in the same cycle) joins its quad's list as in the first stepping. It is then granted after the
+earlier fragments of its quad have been granted, even if entries free up before.
+
+The order rules of Engine ports hold in both steppings. A fragment granted on arrival cannot
+overtake an earlier fragment on one of its pixels, since that pixel's pending count stays above
+zero from the earlier fragment's arrival until its unlock. It can overtake earlier fragments of its
+quad that share no pixel with it.
 
 AXI4-Lite slave
 ---------------
@@ -368,11 +415,18 @@ Requests that meet
    * - a fragment arrives while an earlier fragment on one of its pixels is waiting or locked
      - it waits; it is granted after every earlier fragment on each of its pixels is unlocked
    * - two fragments of one quad that share no pixel
-     - decided in acceptance order, since this revision keeps one list for each quad, but their
-       grants can reach the engine ports in either order; the next stepping may decide the later
-       one first
+     - their grants can reach the engine ports in either order; the first stepping decides them in
+       acceptance order, and the next stepping decides the later one first when it is granted on
+       arrival while the earlier one waits
    * - an unlock and an arrival on one quad on one edge
-     - both take effect; the unlock's lane operation goes first
+     - both take effect; the unlock's lane operation goes first, so the arrival sees the unlock
+   * - an arrival on free pixels of a quad whose list holds a waiting fragment
+     - first stepping: waits for its turn in the list; next stepping: granted on arrival
+   * - an arrival on free pixels when the other lane of its bank takes the last lock entry or
+       grant credit in the same cycle
+     - the fragment with qx[0] = 0 is granted; the other is retried when an entry or credit is
+       free if it is alone in its quad's list, and otherwise waits until the earlier fragments of
+       its quad are granted
    * - unlocks from several engines to one bank
      - taken one per cycle, round robin among engines; the others wait at their ports
    * - unlocks of one engine to different banks

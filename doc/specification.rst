@@ -108,7 +108,8 @@ lane per cycle. The kinds, in priority order for the operation slot:
 2. Debug read of a count word that has waited eight cycles.
 3. Wake: examine the head of a quad marked in the wake-pending vector whose retry can succeed.
 4. Arrival: increment the counts of the fragment's cover, append it at the tail, and when the list
-   was empty examine it as the new head in the same operation.
+   was empty examine it as the new head in the same operation. The next stepping also examines it
+   at once when the list is not empty but its all-zero condition holds (Steppings).
 5. Debug read that has waited less than eight cycles.
 
 Examining the head grants it when all of these hold: no valid lock entry of the same lane and word
@@ -118,7 +119,8 @@ fragment.
 
 Wake-pending vector. One flop for each quad of the lane, with the engine of the marked head
 (2 flops). A quad is marked when its head was refused for want of a lock entry or a credit, and
-when a grant left its list nonempty (the new head may be free as well). A marked quad is retried
+when a grant left its list nonempty (the new head may be free as well); an arrival examined past a
+nonempty list follows the rule in Steppings instead. A marked quad is retried
 ahead of arrivals when a lock entry is free and a credit for its engine is held, round robin among
 such quads. These conditions are levels, judged in the cycle in which the retry is chosen, since
 credits return on their own. Choosing a retry does not clear the mark; only the decision sets or
@@ -137,9 +139,65 @@ the stale SRAM word. The critical loop is SRAM read data, forward mux, increment
 SRAM write data, in one cycle, together with the head pointer's path to the wait-queue read
 address and the link mux.
 
-Conflict and all-zero condition. An arrival whose covered pending counts are not all zero raises
-the lane's conflict event. The next stepping grants on arrival from the same all-zero condition,
-so it is computed in this revision already, beside the wait queues.
+Conflict and all-zero condition. The all-zero condition of an arrival holds when every pending
+count of its cover is zero in the word as read, before its own increment. It is formed beside the
+wait queues from the forward mux output. An arrival without it raises the lane's conflict event
+in both steppings. In the next stepping the same condition also lets an arrival be examined past
+a nonempty list.
+
+Steppings
+~~~~~~~~~
+
+Two steppings of the bank are delivered, with the same ports, registers, macros and flops. The
+first stepping is the frozen RTL. The next stepping is the frozen RTL with one change in the lane's
+head examine and count word write (``make eco-rtl`` applies it to a copy). They differ only for an
+arrival that finds its quad's list not empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the arrival finds
+     - first stepping
+     - next stepping
+   * - an empty list
+     - examined as its own head, granted when clear of locks with an entry and a credit,
+       otherwise appended and marked
+     - the same
+   * - a nonempty list, all-zero condition holds
+     - appended at the tail, examined when it becomes the head
+     - examined at once, granted with an entry and a credit, otherwise appended unmarked
+   * - a nonempty list, all-zero condition fails
+     - appended at the tail
+     - the same
+
+A grant on arrival in the next stepping takes the lock entry, credits and grant register as any
+other grant, lane 0 first. Its counts are incremented as for every arrival, but it is not linked
+into the list: the count word is written back with the nonempty bit, head and tail as read. Its
+wait-queue entry was written with the count read, one edge before the decision, so its tag is read
+back from that entry as for a grant on an empty list, and the entry is freed one edge after the
+grant. An arrival therefore still needs a free wait-queue entry to be selected. The quad's
+wake-pending mark is left as it was, because it belongs to the head.
+
+An arrival refused for want of a lock entry or a credit is appended at the tail as in the first
+stepping and is not marked, since a retry examines only the head. It is then granted in list
+order, after the fragments ahead of it in its quad, even if entries free up earlier. This happens
+in particular to a lane 1 arrival when lane 0 takes the last free entry or credit in the same
+cycle.
+
+A grant on arrival cannot overtake an earlier fragment on one of its pixels. Every arrival
+increments the counts of its cover in acceptance order in its lane, and a count falls only at the
+unlock of that fragment, so a covered count is zero only when no earlier fragment waits or is
+locked on that pixel. It can overtake earlier fragments of its quad that share no pixel with it.
+A fragment with an empty cover always meets the all-zero condition and is granted on arrival when
+a lock entry and a credit for its engine are free.
+
+Timing. An arrival is only ever examined as its own candidate, so the candidate muxes select on
+the arrival bit of the operation kind alone. The wait-queue read address therefore does not wait
+for the all-zero condition, which enters only the examine term beside the longer head-overlap
+read. The kept word's parity is the held word's parity corrected by the parity of
+the read tail XOR the new entry, which is formed while the counts are incremented. The old tail's
+link is still written on a grant on arrival. That link is rewritten by the next append before it
+is read, and its gate enable stays off the late grant.
 
 Lock table
 ----------
@@ -147,8 +205,8 @@ Lock table
 ``N_LOCK`` entries in flops, shared by both lanes, each {valid, lane, word address, cover, gen,
 tag, unsent}. ``N_LOCK`` is the bank's sizing parameter (48 to 96). An allocation takes the lowest
 free entry. When both lanes grant in one cycle, lane 0 takes the lowest free entry and lane 1 the
-next; with one entry free, lane 0 takes it and lane 1's head is marked. Credits are shared out the
-same way.
+next; with one entry free, lane 0 takes it and lane 1's head is marked (an arrival examined past
+a nonempty list is appended unmarked, see Steppings). Credits are shared out the same way.
 
 - A grant sets valid, lane, word address and cover, and an unlock clears valid, at the end of the
   decision cycle, so that the next cycle's compare sees a current table. For timing, the grants of
@@ -301,9 +359,10 @@ Throughput
 ~~~~~~~~~~
 
 FOIL is rated at two quads per cycle. A fragment costs two count-store operations in its lane:
-the arrival, which takes the wake decision itself when the list was empty, and the unlock. Two
-quads per cycle spread over eight lanes give 2 x 2 / 8 = 0.5 operations per lane per cycle, so a
-lane runs at about half load. Each wakeup of a fragment that had to wait adds one operation.
+the arrival, which takes the wake decision itself when the list was empty (in the next stepping
+also when its all-zero condition holds), and the unlock. Two quads per cycle spread over eight
+lanes give 2 x 2 / 8 = 0.5 operations per lane per cycle, so a lane runs at about half load. Each
+wakeup of a fragment that had to wait adds one operation.
 
 With quads spread uniformly, both fragments of a cycle name the same lane in one cycle in eight,
 so the lane FIFO takes two writes per cycle. The top counts an entry from acceptance until its
@@ -370,11 +429,52 @@ From the edge at which an unlock transfer completes at an engine port:
 
 That is ten edges, so one stage may be added in one direction at most. An arrival is written to
 its wait queue with the count-store read address (edge 5 of its operation), and the head read
-follows one edge later, so a read never meets a write of the same address on one edge. In this
-revision every arrival passes through the wait queue, even when its pixels are free.
+follows one edge later, so a read never meets a write of the same address on one edge. In both
+steppings every arrival is written to its wait queue, even one that is granted at once, because
+its counts are known only one edge after the write is issued.
 
 The bench's ``+test=chains`` measures the worst case on each bank, on the RTL and on the final
 netlist, and its scoreboard fails above 11 cycles.
+
+A fragment granted on arrival takes the edges below, counting the edge at which its rasterizer
+transfer completes as edge 1. It reaches its lane operation one edge later than an unlock does,
+through the lane's intake FIFO, and from there on it follows the unlock's edges 5 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - 1
+     - top rasterizer port register
+   * - 2
+     - top channel stage
+   * - 3
+     - bank input register
+   * - 4
+     - lane intake FIFO entry
+   * - 5
+     - lane operation register, count-store read address and wait-queue write
+   * - 6
+     - count write, lock entry update and wait-queue read address, after the wake decision
+   * - 7
+     - bank grant register, from the tag read back from the wait queue
+   * - 8
+     - top channel stage
+   * - 9
+     - tag partition grant input FIFO
+   * - 10
+     - tag partition engine port register: grant valid at the port
+
+At the bank's own ports, counting the edge at which the bank takes ``in_wen0`` or ``in_wen1`` as
+edge 1, ``gnt_valid`` is high after edge 5. Both steppings give this figure for every fragment
+granted on arrival. It holds when nothing else competes in the bank: the lane's intake FIFO holds
+no earlier fragment, no unlock, urgent debug read or wake takes the lane's operation slot at its
+turn, a lock entry, a credit for its engine and a channel credit are free, no unsent grant waits,
+and for a lane 1 fragment lane 0 decides no grant in the same cycle. Exactly one edge is added
+(edge 6) by an unlock for the same lane presented at the bank ports one cycle after the fragment,
+by a second fragment for the same lane in the same cycle, and by a lane 0 grant decided in the
+same cycle as a lane 1 fragment's. The top-level figures are in the interface note (Engine ports).
 
 Clocks, resets and modes
 ------------------------
@@ -679,24 +779,57 @@ netlist, not in rtl/.
 ECO of the next stepping
 ------------------------
 
-The next stepping grants an arrival at once when every covered pending count is zero, a lock
-entry is free and the bank holds a credit for the fragment's engine, even when the quad's list
-holds other fragments that do not overlap it. The arrival is not linked into the list and is not
-read back from the wait queue. Its wait-queue write, issued with the count-store read address
-before the counts are known, lands in an entry that is freed again in the same operation. In this
-stepping the same arrival waits in the list until it is the head. Both steppings are delivered.
+The next stepping grants an arrival at once when its all-zero condition holds, a lock entry is
+free and the bank holds a credit for its engine, even when its quad's list holds other fragments
+(Steppings). Both steppings are delivered. The frozen RTL and the scripts that rebuild the base
+database stay as they are. The change is a patch to ``foil_bank_lane`` kept in eco/, and
+``make eco-rtl`` applies it to a copy of the RTL in the build folder, failing when it does not
+apply cleanly. ``make eco-unit`` runs the bank's unit testbench on that copy for the next
+stepping.
 
 The change sits between the count store's read data and the bank's grant register, beside the
 wait queues, in ``foil_bank``, so all four banks take it. Macros, the clock tree, the top and the
-tag partition stay frozen. It must fit in 150 added and 300 moved cells per bank, and its flops
-join existing clock leaves and scan chains. We design for it now:
+tag partition stay frozen. It must fit in 150 added and 300 moved cells per bank. We designed for
+it before the freeze:
 
-- The all-zero condition of the covered counts is computed in this stepping already, where it
-  drives the conflict event.
+- The all-zero condition of the covered counts is computed in the first stepping already, where
+  it drives the conflict event.
 - Chains are planned at 330 flops or fewer, which leaves 20 places in each for new flops.
 - The bank's placement keeps whitespace around the grant register and the count-store read path.
   150 cells at about 0.07 um2 take about 11 um2, and we keep about twice that free beside each
   lane's grant path.
+
+The change adds no flop, so no chain or clock leaf changes. It reuses the lane's examine, the
+wake decision, the lock allocation and the grant path, and changes the logic of each lane at
+these points of the base netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net or register (lane N)
+     - change
+   * - ``u_laneN.operation_kind[2]``
+     - the arrival flop after the one-hot recoding of the operation kind ([0] unlock, [1] wake,
+       [3] debug read) gains the new fanout below
+   * - ``u_laneN.candidate[5:0]``, ``head_coverN[3:0]``, candidate engine and its clear and
+       credit terms
+     - mux select changed from an arrival to an empty list to any arrival; these feed the
+       wait-queue read address, ``released_entry``, ``decided_coverN``, the engine credits and the
+       wake decision
+   * - examine term of the head's one- and two-credit flags
+     - adds an arrival to a nonempty list with its all-zero condition, taken from the cone of
+       ``conflict_q[N]``, so ``grant0`` and ``grant1`` change and with them their fanout
+   * - ``u_laneN.count_write_data[41:28]``
+     - a 2:1 mux ahead of the grant mux, selected by an arrival to a nonempty list, gives the
+       nonempty bit, head and tail as read with the corrected parity; these bits drive the count
+       store's write data and ``forward_word[41:28]``
+
+Estimates, from a synthesis of the patched copy with the flow's own Yosys script: the bank is
+28,955 cells and 4,296.5 um2 against 29,020 cells and 4,293.5 um2 for the frozen RTL, with the
+same 4,316 flops and 336 clock gates under the same names. The whole-bank count moves by mapping
+noise and does not measure the ECO. The added logic mapped on its own is 29 cells in each lane
+(14 AO32, 12 XOR or XNOR, one AND4, one NAND2 and one OR2), 58 in a bank before timing repair,
+and the select changes rewire existing cells.
 
 The ECO is proved equivalent to the changed RTL. Whether it fits in the cell budget is shown only
 by the ECO run.

@@ -4,6 +4,7 @@
 module bank_tb;
 
   parameter  N_LOCK    = 64;
+  parameter  STEPPING  = 0;              // 1 for the next stepping's RTL
   localparam MAX_FRAGS = 16384;
 
   // DUT PORTS
@@ -447,13 +448,14 @@ module bank_tb;
     drain_and_check("credits");
 
     // Mark after a grant takes the new head's engine: engine 0 has no credit, the new head is for
-    // engine 1 and must be retried at once
+    // engine 1 and must be retried at once. The first fragment holds both pixels, so the third
+    // waits in the list in both steppings.
     engine_stall = 4'b0001;
     for (int i = 0; i < 32; i++) begin
       a = new_fragment(i, 4'b1000, 0);
       send(a, -1);
     end
-    a = new_fragment(40, 4'b0001, 1);
+    a = new_fragment(40, 4'b0011, 1);
     b = new_fragment(40, 4'b0001, 1);
     c = new_fragment(40, 4'b0010, 1);
     send(a, -1);
@@ -466,6 +468,52 @@ module bank_tb;
     if (!frag_granted[b] || !frag_granted[c]) fail("wake engine: new head not retried for its own engine");
     engine_stall = 4'd0;
     drain_and_check("wake engine");
+
+    // Arrival on free pixels of a quad whose list holds a waiting fragment: the next stepping
+    // grants it at once without joining the list, and the first stepping queues it
+    a = new_fragment(30, 4'b0001, 0);
+    b = new_fragment(30, 4'b0001, 1);
+    send(a, b);
+    wait_cycles(12);
+    c = new_fragment(30, 4'b0100, 2);
+    start = cycle;
+    send(c, -1);
+    while (!frag_granted[c] && cycle < start + 20) @(negedge clk);
+    latency = last_grant_cycle - start;
+    if (STEPPING == 1) begin
+      $display("on arrival: bank input register to top channel stage: %0d edges", latency);
+      if (!frag_granted[c] || latency != 5) fail($sformatf("on arrival: granted %0d after %0d edges, 5 expected",
+                                                           frag_granted[c], latency));
+    end else if (frag_granted[c]) begin
+      fail("on arrival: granted past the list in the first stepping");
+    end
+    debug_read(0, {1'b0, 5'd15}, answer);
+    if (answer[6:0] != 7'd2 || answer[20:14] != 7'd1 || answer[40] != 1'b1 || answer[41] != ^answer[40:0]
+        || (answer[33:28] == answer[39:34]) != (STEPPING == 1))
+      fail($sformatf("on arrival: count word %h", answer));
+    unlock(a);
+    wait_cycles(12);
+    if (!frag_granted[b] || !frag_granted[c]) fail("on arrival: list not granted after the unlock");
+    drain_and_check("on arrival");
+
+    // An arrival granted past a head that waits for an engine credit leaves the head's mark, so
+    // the head is retried when the credits return
+    engine_stall = 4'b0001;
+    for (int i = 0; i < 32; i++) begin
+      a = new_fragment(i, 4'b1000, 0);
+      send(a, -1);
+    end
+    a = new_fragment(44, 4'b0001, 0);
+    b = new_fragment(44, 4'b0100, 1);
+    send(a, -1);
+    wait_cycles(12);
+    send(b, -1);
+    wait_cycles(12);
+    if (frag_granted[a] || frag_granted[b] != (STEPPING == 1)) fail("head mark: wrong first grants");
+    engine_stall = 4'd0;
+    wait_cycles(30);
+    if (!frag_granted[a] || !frag_granted[b]) fail("head mark: head not retried when credits return");
+    drain_and_check("head mark");
 
     // Last engine credit and last lock entry with both lanes deciding in one cycle: lane 0 wins
     engine_stall = 4'b1000;
