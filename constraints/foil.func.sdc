@@ -20,6 +20,10 @@ set_timing_derate -late -net_delay 1.05
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The partitions' views carry no transition limit on their pins, so the top held only its own
+# cells to the kit's 320 ps and left a channel wire at 444 ps into the tag partition. The
+# design-wide limit holds the partition pins to it too.
+set_max_transition 320 [current_design]
 
 # SCAN HELD OFF
 # The implementation flow sets FOIL_SCAN_FREE and leaves scan_en free, so that the shift paths

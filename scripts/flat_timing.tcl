@@ -99,7 +99,16 @@ set hold_tns [figure total_negative_slack_cmd min]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 
-set verdict [expr {$setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS"}]
-puts $report "FLAT $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $verdict"
+# SLEW AND LOAD ACROSS THE BOUNDARIES
+# The partitions' views carry no limits on their pins, so a wire from one level into another is
+# held to the kit's limits only here, at the first cell behind the pin.
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$slews || $loads} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+set verdict [expr {$setup_wns < 0 || $hold_wns < 0 || $slews || $loads ? "FAIL" : "PASS"}]
+puts $report "FLAT $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns slew $slews load $loads $verdict"
 close $report
 exit [expr {$verdict ne "PASS"}]
