@@ -52,7 +52,7 @@ tb-all: $(TB_DIR)/foil_tb
 bench:
 	signoff run signoff/foil.toml --only design,bench --out $(BUILD)/signoff/bench
 
-# The protocol models' broken variants, built into copies of the RTL; +test=murphi must fail on each
+# Broken variants of the RTL, built into copies; +test=murphi, or +test=turns for the lane before its retry fix, must fail on each
 .PHONY: tb-broken
 tb-broken:
 	THREADS=$(THREADS) tb/broken.sh $(BUILD)/tb-broken

@@ -14,7 +14,9 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory
 SIGNOFF_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/base
 SIGNOFF_BANK_FINAL := $(BUILD)/foil_bank/results/asap7/foil_bank/repair
 SIGNOFF_TAG := $(BUILD)/foil_tag/results/asap7/foil_tag/base
-SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/repair
+# The top takes no timing repair after routing: its hold met at sign-off where the flow's own
+# timing read 11 ps short, and hold buffers put in on that reading cost 110 ps of setup.
+SIGNOFF_TOP := $(BUILD)/foil/results/asap7/foil/base
 
 # A step's command runs in a subshell, and its status goes to a file, so make goes on.
 define signoff_step
@@ -44,7 +46,7 @@ signoff-build-tag:
 	$(call signoff_step,build/foil_tag,$(SIGNOFF_MAKE) -j1 tag-layout && $(SIGNOFF_MAKE) -j1 tag-views VIEW_STAGE=6_final)
 
 signoff-build-top: signoff-build-bank signoff-build-tag
-	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-repair)
+	$(call signoff_step,build/foil,$(SIGNOFF_MAKE) -j1 foil-final)
 
 # SIGN-OFF COMMAND
 # The top's check of levels reads the partitions' own runs, so they go first.

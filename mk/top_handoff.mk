@@ -38,7 +38,7 @@ handoff-$(1):
 	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
 endef
 
-$(eval $(call handoff_rules,base,$(FOIL_BUILD)/results/asap7/foil/repair,$(BUILD)/signoff/foil,$(FOIL_BANK_VIEWS),$(BUILD)/foil_bank/results/asap7/foil_bank/repair))
+$(eval $(call handoff_rules,base,$(FOIL_BUILD)/results/asap7/foil/base,$(BUILD)/signoff/foil,$(FOIL_BANK_VIEWS),$(BUILD)/foil_bank/results/asap7/foil_bank/repair))
 
 .PHONY: handoff
 handoff: handoff-base

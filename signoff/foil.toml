@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/foil/synth.v"
-odb = "$build/foil/results/asap7/foil/repair/6_final.odb"
-gds = "$build/foil/results/asap7/foil/repair/6_final.gds"
+odb = "$build/foil/results/asap7/foil/base/6_final.odb"
+gds = "$build/foil/results/asap7/foil/base/6_final.gds"
 
 [[mode]]
 name = "func"
