@@ -133,3 +133,95 @@ sign-off's drop analysis alone on foil-final-3 (foil-ir-5), fed at 280 points a 
     VSS  Worstcase IR drop: 1.23e-02 V  Percentage drop  : 1.76 %
 
 within the 2% limit, and equal to the trial floorplan's figures for VDD and VSS.
+
+Test signal trees and the transition limit at the partition pins
+----------------------------------------------------------------
+
+foil-quick-4 left one pin over the slew limit, on ``test_mode``: its single port buffer drove
+about 290 um of wire to the five partitions. flow/foil/test_distribution.tcl now builds a tree
+for ``test_mode`` and for ``scan_en`` at the start of the clock tree stage: a BUFx6f at the
+south pin, repeaters at most 60 um apart along the spine and the middle channel, and one
+buffer for each partition pin group, found by query (run foil-final-4, ``f96f27f``)::
+
+    [INFO FLW-0978] test_mode: 6 loads in 2 groups, 3 repeaters.
+    [INFO FLW-0978] scan_en: 5 loads in 3 groups, 3 repeaters.
+
+The top's own loads of ``scan_en`` stay on the tree that repair built for them. The slew check
+then passed at every corner (foil-quick-5), with setup +53.9 ps and hold +1.2 ps.
+
+Every other net of the top with eight or more loads, or longer than 150 um, was then listed
+from foil-quick-5's SS timing with the slew at its loads (223 nets). None of the top's cells
+was over 320 ps, but the single-load channel wires into the partitions read up to 554 ps at
+the partition pin, for example ``gnt_data_q[13]`` (INVx3, 197 um) at 444 ps into the tag
+partition. The partitions' views carry no transition limit on their pins, so neither the
+flow's repair nor sign-off's electrical check held those wires to the kit's limit. Flat timing
+now counts slew and load violations behind the boundaries. On foil-final-4 it fails (flat-3)::
+
+    mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps  slews  loads
+    func   SS           5.4          0.0         24.2          0.0     69      0 FAIL
+    func   FF         236.6          0.0          5.4          0.0     43      0 FAIL
+
+The top's SDC now sets the kit's 320 ps on the whole design (``set_max_transition 320
+[current_design]``), and the top was built again (foil-final-5, ``b57db13``). Repair at
+placement found 170 slew violations (84 before) and put in 389 buffers on 230 nets; global
+route had no overflow and detailed routing ended clean (``2831 460 260 6 0``).
+
+.. image:: images/foil_final5_route.png
+
+=========================  ==============  ==============
+figure                     foil-final-4    foil-final-5
+=========================  ==============  ==============
+setup, sign-off, SS        +53.9 ps        +31.8 ps
+hold, sign-off, FF         +1.2 ps         +1.1 ps
+slew over the limit        0 (top cells)   0
+flat setup, SS             +5.4 ps         +2.7 ps
+flat hold, FF              +5.4 ps         +1.1 ps
+flat slews over 320 ps     69              0
+=========================  ==============  ==============
+
+Timing repair on the routed top
+-------------------------------
+
+On foil-final-4 the repair stage read hold -11.3 ps (``u_tag/scan_in[5]``) and setup
++70.5 ps with the flow's extraction. Its 213 hold buffers, put in with setup violations
+allowed, left setup at -40.3 ps, and the stage kept the base layout::
+
+    [INFO FLW-0981] Repair after:
+    worst slack max -40.3
+    worst slack min 17.3
+    [WARNING FLW-0989] Repair: the repaired layout misses more than the base layout; the base layout stands.
+
+A trial of the same stage on sign-off's SPEF of that layout read the same -11.3 ps, so the gap
+to sign-off's +1.2 ps lies in the constraints that the flow times with (``scan_en`` free), not in
+the extraction. The top is therefore signed off on its routed database, and the timing repair
+stage is not used at the top. It stays in the flow for the bank.
+
+Margins
+-------
+
+Flat setup is +2.7 ps at SS on ``eng2_grant_ready`` into ``u_tag/engine[2].u_queue.read_pointer``
+(flat-4). The path, in flat-2's report::
+
+    650.0 1164.8 v input external delay
+     29.9 1196.3 v hold2370/Y (BUFx2_ASAP7_75t_R)
+     25.5 1221.8 v input40/Y (BUFx2_ASAP7_75t_L)
+     33.0 1254.8 v u_tag/hold1673/Y (BUFx2_ASAP7_75t_R)
+     34.9 1289.8 v u_tag/input291/Y (BUFx2_ASAP7_75t_L)
+    ...
+          1643.1   data arrival time
+          1646.7   data required time
+
+The input delay starts at the mean clock arrival of the design's registers, which flat timing
+finds at a bank register (515 ps at SS). The tag partition's engine port registers see the
+clock at 451 ps, since the top balances each partition to the midpoint of its view's latency
+range, and the tag's port registers sit at the low end of it. That costs 64 ps. Two hold
+buffers, one at each level, add 63 ps more: both levels repair hold on the same port against a
+minimum input delay of 0. The top's own view-based timing of the same path reads +31.8 ps,
+because it knows only the top's registers' mean arrival.
+
+The top's hold of +1.1 ps at FF is on the AXI to core crossing inside the top
+(``u_axi_regs.dbg_index_q[2]`` to ``u_core_regs.pending_index[2]``). Fixes that were judged
+but not made in this revision, since each moves the tag partition's or the banks' signed-off
+budgets: balancing the tag partition's branch to its port registers' latency rather than the
+midpoint of its view, and one hold buffer for the engine ports across both levels instead of
+two.

@@ -60,3 +60,10 @@ foil-quick-4,2026-12-24,foil,1bc0f20,sign-off (slack and electrical only),54.4,0
 flat-2,2026-12-24,all,1bc0f20,flat timing,3.5,0.0,5.4,,,,,"make flat-timing's script on the netlists and SPEF of bank-signoff-3 (bank-eco-4), tag-signoff-3 and foil-quick-4: passes in both modes at SS and FF; setup +3.5 ps at SS on eng2_grant_ready into the tag partition's queue read pointer, hold +5.4 ps at FF"
 foil-ir-5,2026-12-24,foil,88810a2,sign-off (ir only),,,,,,,,"signoff --only ir on foil-final-3 with the M8/M9 mesh at 2 um every 8 um and M7 every 5.4 um, fed from 280 points per rail (40 bumps, 7 points each): 1.68% VDD (11.7 mV), 1.76% VSS (12.3 mV) against 2%, from 3.88% and 4.34% in foil-signoff-2"
 bank-signoff-3,2026-12-24,foil_bank,3819009,sign-off (whole),19.9,0.0,5.4,0,0,4419.1,,"SIGNOFF PASS foil_bank: 28 checks pass on bank-eco-4, record within 2% of runs/signoff.csv; IR 0.91% VDD; 39.7 mW"
+foil-final-4,2026-12-24,foil,f96f27f,6 final,70.5,0.0,-11.3,0,0,,,"top from synthesis to GDS with the planned test_mode and scan_en trees (3 repeaters each); detailed route 3367 to 0; flow's extraction setup +70.5 ps, hold -11.3 ps, no slew violation"
+foil-repair-4,2026-12-24,foil,f96f27f,6 timing repair (base kept),-40.3,-747.0,17.3,0,0,,,"repair stage on foil-final-4: 213 hold buffers with setup violations allowed left setup at -40.3 ps at the flow's extraction; the base layout stands; a trial on sign-off's SPEF read the same -11.3 ps hold, so the stage is not used at the top"
+foil-quick-5,2026-12-24,foil,f96f27f,sign-off (slack and electrical only),53.9,0.0,1.2,,,,,"signoff --only slack,electrical,parasitics on foil-final-4: every slew and load within its limit, setup +53.9 ps, hold +1.2 ps; the test_mode pending row removed"
+flat-3,2026-12-24,all,b57db13,flat timing,5.4,0.0,5.4,,,,,"flat timing with the new slew and load count on foil-quick-5: FAIL, 69 pins over 320 ps at SS (43 at FF) behind the partition pins, up to 554 ps, from channel wires that the views' unlimited pins left unrepaired"
+foil-final-5,2026-12-25,foil,b57db13,6 final,,,,0,0,,,"top rebuilt with set_max_transition 320 on the whole design: 389 buffers on 230 nets at placement, 1282 + 81 hold buffers, no overflow, detailed route 2831 to 0 in 13 minutes on 8 threads"
+foil-quick-6,2026-12-25,foil,5bb5413,sign-off (slack and electrical only),31.8,0.0,1.1,,,,,"signoff --only slack,electrical,parasitics on foil-final-5: setup +31.8 ps (eng2_grant_ready into the tag partition), hold +1.1 ps at FF (AXI to core crossing inside the top), every slew within 320 ps"
+flat-4,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"flat timing on foil-quick-6, bank-signoff-3 and tag-signoff-3: PASS in both modes at SS and FF, no slew or load violation; setup +2.7 ps at SS (eng2_grant_ready into the tag queue's read pointer), hold +1.1 ps at FF"
