@@ -176,7 +176,8 @@ its extraction. ``MANIFEST`` lists every file with its SHA-1.
      - the partitions' final netlists
      - flat gate-level simulation and flat timing of the core
    * - ``foil_slow.spef``, ``foil_typical.spef``, ``foil_fast.spef``
-     - the top's parasitics from sign-off's extraction at each corner
+     - the top's parasitics from sign-off's extraction at each corner (the three are equal,
+       since one set of RC rules serves every corner of the kit)
      - flat timing of the core with the partitions' own views or netlists
    * - ``foil.func.sdc``, ``foil.shift.sdc``
      - the constraints of each mode as the timer holds them, with the input and output
