@@ -68,7 +68,8 @@ signoff-fourstate:
 
 signoff-scan-bank: signoff-build-bank
 	$(call signoff_step,scan_shift_sim/foil_bank,scripts/scan_shift_sim foil_bank \
-		--netlist $(SIGNOFF_BANK_FINAL)/6_final.odb --out $(BUILD)/checks/scan_foil_bank)
+		--netlist $(SIGNOFF_BANK_FINAL)/6_final.odb --chains $(SIGNOFF_BANK)/scan_chains.tsv \
+		--out $(BUILD)/checks/scan_foil_bank)
 
 signoff-scan-tag: signoff-build-tag
 	$(call signoff_step,scan_shift_sim/foil_tag,scripts/scan_shift_sim foil_tag \
@@ -88,12 +89,14 @@ signoff-flat-timing: signoff-run-top
 
 signoff-targets: signoff-build-top
 	$(call signoff_step,check_targets,scripts/check_targets \
-		--level foil_bank $(SIGNOFF_BANK_FINAL)/6_final.odb --level foil_tag $(SIGNOFF_TAG)/6_final.odb \
+		--level foil_bank $(SIGNOFF_BANK_FINAL)/6_final.odb --start foil_bank $(SIGNOFF_BANK) \
+		--level foil_tag $(SIGNOFF_TAG)/6_final.odb \
 		--level foil $(SIGNOFF_TOP)/6_final.odb --out $(BUILD)/checks/targets)
 
-# The keep-out and channels on the routed top, utilization where the partitions' placement starts
+# The keep-out, channels and pins on the placed top, utilization where the partitions' placement
+# starts. Routed wires in the keep-out are check_targets' part, on the final top.
 signoff-floorplan: signoff-build-top
-	$(call signoff_step,check_floorplan,scripts/check_floorplan --top $(SIGNOFF_TOP)/6_final.odb \
+	$(call signoff_step,check_floorplan,scripts/check_floorplan --top $(FOIL_BUILD)/placed.odb \
 		--partition foil_bank $(SIGNOFF_BANK)/3_3_place_gp.odb \
 		--partition foil_tag $(SIGNOFF_TAG)/3_3_place_gp.odb)
 

@@ -1,4 +1,20 @@
 name,figure,value
+foil,aspect_ratio,1.55561
+foil,bench_cycles,21303
+foil,bench_quads_per_cycle,2
+foil,cell_area_um2,927.638
+foil,core_area_um2,66963
+foil,die_area_um2,68113.4
+foil,excepted_endpoints,8
+foil,exceptions,6
+foil,hold_slack_ns,0.001095
+foil,max_delays_ns,3.46446
+foil,period_ns,1.25
+foil,power_mw,194.109
+foil,setup_slack_ns,0.031827
+foil,synth_cells,4081
+foil,timed_endpoints,5548
+foil,wire_length_um,136191
 foil_bank,bench_cycles,21303
 foil_bank,bench_quads_per_cycle,2
 foil_bank,cell_area_um2,4419.07
