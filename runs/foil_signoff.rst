@@ -225,3 +225,32 @@ but not made in this revision, since each moves the tag partition's or the banks
 budgets: balancing the tag partition's branch to its port registers' latency rather than the
 midpoint of its view, and one hold buffer for the engine ports across both levels instead of
 two.
+
+Whole run on foil-final-5
+-------------------------
+
+``signoff run signoff/foil.toml -j 8 --record`` on foil-final-5 (foil-signoff-4, ``5bb5413``),
+about 78 minutes::
+
+    PASS  slack        30 of 30 items passed
+    PASS  ir           drop/VDD 1.6786 % (at most 2), drop/VSS 1.7617 %
+    PASS  drc          ran 258 rules
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      all 29 of 30 caught, control 20 of 20
+    PASS  levels       foil_bank and foil_tag say PASS
+    PASS  goals        die_area_um2 68113 (at most 68114), aspect_ratio 1.5556
+    figures: synth_cells=4081 power_mw=194.11 setup_slack_ns=0.031827 hold_slack_ns=0.001095
+    SIGNOFF PASS foil: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds its 16 figures. The run before it (foil-signoff-3, on foil-final-4) was
+stopped when the SDC changed under it; its exceptions check had read line numbers from the old
+file and comments from the new one.
+
+The project's own checks on the same layouts all pass: scan shift on the bank (20 chains,
+longest 216), the tag partition (6, longest 254) and the top (94, longest 254), four-state,
+flat timing (flat-4), check_targets (SLVT share 8.1% of 143,363 cells) and check_floorplan
+(78 items, on the placed top). Two of them had not run on a routed top before and failed there:
+check_targets and the bank's scan shift looked for the chain list beside the final database,
+which the repair variant does not hold, and check_floorplan stopped on the routed signal wires.
+make signoff now names the bank's placement folder, and runs the floorplan check on the placed
+top, since check_targets covers routed wires in the keep-out.

@@ -67,3 +67,5 @@ flat-3,2026-12-24,all,b57db13,flat timing,5.4,0.0,5.4,,,,,"flat timing with the 
 foil-final-5,2026-12-25,foil,b57db13,6 final,,,,0,0,,,"top rebuilt with set_max_transition 320 on the whole design: 389 buffers on 230 nets at placement, 1282 + 81 hold buffers, no overflow, detailed route 2831 to 0 in 13 minutes on 8 threads"
 foil-quick-6,2026-12-25,foil,5bb5413,sign-off (slack and electrical only),31.8,0.0,1.1,,,,,"signoff --only slack,electrical,parasitics on foil-final-5: setup +31.8 ps (eng2_grant_ready into the tag partition), hold +1.1 ps at FF (AXI to core crossing inside the top), every slew within 320 ps"
 flat-4,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"flat timing on foil-quick-6, bank-signoff-3 and tag-signoff-3: PASS in both modes at SS and FF, no slew or load violation; setup +2.7 ps at SS (eng2_grant_ready into the tag queue's read pointer), hold +1.1 ps at FF"
+foil-signoff-4,2026-12-25,foil,5bb5413,sign-off (whole),31.8,0.0,1.1,0,0,927.6,,"SIGNOFF PASS foil: 29 checks pass on foil-final-5 with --record; IR 1.68% VDD, 1.76% VSS; 194.1 mW; drc and lvs pass; mutants 29/30 and 20/20"
+flat-5,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"make flat-timing on the whole runs foil-signoff-4, bank-signoff-3 and tag-signoff-3: PASS, no slew or load violation"
