@@ -8,79 +8,82 @@ slave; four hardened `foil_bank` partitions keep the pending counts, wait lists 
 and one `foil_tag` partition carries the grant queues and the engine ports. The design is
 specified in doc/ (specification, interface note, design review, integration notes).
 
-![Top level after detailed routing, run foil-final-3](runs/images/foil_final3_route.png)
+![Floorplan of the signed-off top, foil-final-5](runs/images/foil_final5_floorplan.png)
 
-The picture is the top of run foil-final-3, routed on the bank's final views; the M8/M9 supply
-mesh covers most of it.
+The picture is drawn from the final databases of foil-final-5 and the partitions (`make
+foil-picture`): the four banks (blue) with their register-file macros (amber) on their side
+edges, the tag partition in the north-east corner with its four SRAMs, the top's own logic in
+the spine and the middle channel (green shading), and the monitor keep-out (red hatch). The
+supply mesh and the wiring are left out.
 
-**Status: foil_tag and foil_bank signed off (SIGNOFF PASS, runs tag-signoff-3 and
-bank-signoff-3); foil not signed off.** Every level has a GDS and a whole sign-off
-run in both modes at SS and FF (bank-signoff-3, tag-signoff-3, foil-signoff-2); the top has been
-rebuilt since (foil-final-3) and has had slack and electrical only (foil-quick-4). Flat timing
-across the hierarchy passes on the final layouts (flat-2). RTL freeze is declared at commit
-`2e6938b` (Kriens-FOIL specification, RTL freeze). runs/runs.csv gives each run's commit, and
-runs/signoff.csv the recorded sign-off figures. The latest figures are from commits `3819009`
-(bank-signoff-2 and -3, same layout), `cfa3c05` (tag-signoff-3) and `1bc0f20` (foil-quick-4, flat-2).
+**Status: the base revision is signed off at every level (SIGNOFF PASS: foil_bank in
+bank-signoff-3, foil_tag in tag-signoff-3, foil in foil-signoff-4), and every own check passes
+on those layouts. The next stepping (ECO revision) is specified, modelled and written as a
+patch, but not yet implemented on the database.** The figures below come from commit `5bb5413`
+(foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
+gives each run's commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at
+`2e6938b`. A `make signoff` from a clean checkout has not yet completed: one was started on
+`1d9fe47` and did not finish within the working session, so the levels were signed off from
+builds made stage by stage.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| cells, whole design | about 108,000 | 127,681 at the freeze (4 x 29,020 + 7,515 + 4,086) | bank-synth-3, tag-signoff-1, foil-ci-4 |
-| cells, foil_bank | estimate 20,000 | 29,020 at N_LOCK = 48 | bank-synth-3 |
-| cells, foil_tag | estimate 18,000 | 7,515 | tag-signoff-1 |
-| cells, top's own logic | estimate 10,000 | 4,086 (4,081 in foil-signoff-2's synthesis) | foil-ci-4, foil-signoff-2 |
-| N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing |
-| rated throughput | 2.0 quads per cycle | 2.000 (seeds 1 and 2) | bench +test=workload |
-| unlock to next grant | 11 cycles at most | 10 on every bank | bench +test=directed |
-| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | signoff --only coverage |
-| mutants, top / bank / tag | 26 of 30 and 14 of 20 | 29/30 and 20/20; 27/30 and 16/20; 27/30 and 18/20 | signoff --only mutants |
-| foil_tag timing, signed-off extraction | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF, both modes | tag-signoff-3 |
-| foil_tag IR drop | 1% | 0.76% | tag-signoff-1 |
-| foil_bank timing, signed-off extraction | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-2 |
-| foil_bank clock-pin slew at TT | 60 ps | within the limit at every clock pin | bank-signoff-3 |
-| foil_bank IR drop | 1% | 0.91% VDD, 0.84% VSS | bank-signoff-2 |
-| foil_bank detailed route | 0 faults | 0 faults, 0 antenna | bank-route-4 |
-| foil timing, signed-off extraction on the partition views | slack >= 0 | setup +54.4 ps at SS, hold +1.3 ps, both modes | foil-quick-4 |
-| foil slew | 320 ps | 350 ps at SS on one pin (test_mode net) | foil-quick-4 |
-| foil IR drop, from the modelled bumps | 2% | 1.68% VDD, 1.76% VSS (3.88% and 4.34% on the old mesh in foil-signoff-2) | foil-ir-5 |
-| foil drc and lvs | clean | both pass on foil-final-2 (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-2 |
-| flat timing across the hierarchy | slack >= 0 | setup +3.5 ps at SS, hold +5.4 ps at FF, both modes | flat-2 |
-| chain length | 350 (planned 330) | bank 216, tag 254, top 149 | scripts/check_targets |
-| SLVT share | 32% of cells | 7.7% over the design | scripts/check_targets |
-| die outline | 1.6:1, channels 12 um | 325.512 x 209.25 um (68,113 um2), 1.56:1, channels 12.00 um | foil-final-1 |
+| target | limit | base revision | run | ECO revision |
+|---|---|---|---|---|
+| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not built |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | no flop added; about 58 cells a bank estimated |
+| cells added / moved per bank by the ECO | 150 / 300 | | | not built |
+| N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
+| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | not run |
+| unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
+| arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 5 edges at the bank ports in the bank unit test (`make eco-unit`); not yet run on the top bench |
+| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | not run |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 27/30 and 16/20; 27/30 and 18/20 | foil-signoff-4, bank-signoff-3, tag-signoff-3 | not run |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3 | not built |
+| foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3 | frozen |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4 | not built |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5 | not run |
+| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | |
+| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | |
+| chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
+| SLVT share | 32% of cells | 8.1% over the design | check_targets | |
+| die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
+| partition outlines | at most 8,911 and 4,194 um2 | 8,910.9 and 4,193.8 um2 | bank-signoff-3, tag-signoff-3 | same |
+
+Figures that rest on the SRAMs' typical-only timing views (every slack and the Liberty
+hand-off) are estimates.
 
 ## What is closed
 
-- Specification, interface note, integration notes and the design review table (DR-1 to DR-11).
-- Both Murphi protocol models pass (`make model`, outside CI), and each of five broken variants
-  fails; their counterexamples are directed bench tests.
-- The RTL of every level at full size, frozen at `2e6938b`; all twelve bench runs pass on the
-  RTL, with mutants and coverage in CI; the four-state simulation in Icarus passes
-  (`make fourstate`).
-- foil_tag: SIGNOFF PASS (tag-signoff-3).
-- foil_bank: routed clean (bank-route-4) with M5 straps over the register files and their own
-  clock buffers, closed by the scripted timing repair stage with one Vt swap (bank-eco-4): SIGNOFF PASS
-  (bank-signoff-3, 28 checks).
-- Flat timing passes in both modes at SS and FF (flat-2).
-- The timing repair stage on the routed database (flow/common/repair.tcl, `make bank-repair`,
-  `make foil-repair`): Vt swap first, which needs no routing; repair and incremental routing only
-  where that is not enough; the base layout kept when the repaired one misses more.
+- Specification, interface note, integration notes and the design review (DR-1 to DR-11, and
+  ECO-1 to ECO-5 for the next stepping).
+- Both Murphi models pass on both steppings (`make model`, outside CI), and each of six broken
+  variants fails.
+- The RTL of every level at full size, frozen at `2e6938b`; the twelve bench runs, mutants and
+  coverage pass; the four-state simulation passes.
+- SIGNOFF PASS at foil_bank (bank-signoff-3), foil_tag (tag-signoff-3) and foil (foil-signoff-4,
+  with --record).
+- Own checks on the signed-off layouts: scan shift on every level, four-state, flat timing
+  (flat-5, slack and cross-boundary slew), check_targets and check_floorplan.
+- Hand-off views of the base revision (`make handoff-base`, listed in the integration notes).
+- The top's test signals reach the partitions through planned trees, and the top's SDC holds
+  every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
+- CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
 
 ## What is open
 
-Every open sign-off item stands in signoff/pending with its figure and run. In short:
-
-- foil: the whole run on foil-final-3 (drc and lvs on the new mesh, record, levels); its drop
-  with the new mesh passes alone (foil-ir-5). One pin
-  on the test_mode net is at 350 ps of slew against 320: its single port buffer drives the net
-  across the die. The top's ECO repair judged changed nets by wire-load estimates and lost
-  93 ps of setup (foil-eco-1), so it was rejected; the stage needs parasitics for the nets it
-  changes before it can mend the top.
-- The retry fairness check covers one pair of quads only (see signoff/pending).
-- The locked cell counts (foil 20,000, foil_bank 40,000, foil_tag 36,000) are twice the
-  requirements' estimates; sign-off's size check allows 1.5 times them.
-- The ECO revision is not built. CI takes about 45 minutes, against an aim of 20.
+- A `make signoff` from a clean checkout to SIGNOFF PASS at every level, with its wall time.
+- The ECO revision: the patch (eco/foil_bank_grant_on_arrival.patch), its specification, the
+  Murphi model and the review are in; the database ECO, its sign-off configurations, the bench
+  on both steppings and the ECO's hand-off are not. The patch still writes the fragment's tag to
+  a wait-queue entry that it frees a cycle after the grant, and needs an engine credit, where the
+  requirement names neither (design review, ECO-1 and ECO-2).
+- Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
+  the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
+- The surviving mutants and the retry fairness check (signoff/pending, retry_fairness).
+- Release 1.0 has not been declared.
 
 ## Building and testing
 
@@ -95,7 +98,10 @@ Debian for `make model`.
 | `make model` | the two Murphi models |
 | `make fourstate` | four-state simulation of the top in Icarus |
 | `make bank-gds`, `make tag-gds`, `make foil-final` | the levels to GDS, stage by stage |
-| `make bank-repair-gds`, `make foil-repair` | the timing repair on the routed database, and its GDS |
+| `make bank-repair-gds` | the timing repair on the bank's routed database, and its GDS (the top takes none) |
+| `make eco-rtl`, `make eco-lint`, `make eco-unit` | the next stepping's patch applied to a copy of the RTL, its lint and the bank unit test on it |
+| `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
+| `make foil-picture` | the floorplan picture above |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
 
 `build/` is a link to a folder under /var/cache on a workstation; CI builds inside its clone.
