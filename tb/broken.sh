@@ -3,7 +3,7 @@ set -u
 out=$1
 shift
 threads=${THREADS:-4}
-variants=${*:-lock_late stale_compare retry gen forward}
+variants=${*:-lock_late stale_compare retry gen forward retry_turn retry_turn_credit}
 
 # VARIANTS: file, text as written, text broken in
 edit_of() {
@@ -19,6 +19,8 @@ edit_of() {
       echo "foil_bank.v@& (lookup_gen == unl_gen_q)@& 1'b1" ;;
     forward)
       echo "foil_bank_lane.v@forward_hit  <= operation_valid & collides;@forward_hit  <= 1'b0;" ;;
+    retry_turn | retry_turn_credit)
+      echo "foil_bank_lane.v@wire retry_return  = retry_refused & ~operation_behind;@wire retry_return  = 1'b0;" ;;
     *)
       echo "unknown variant $1" >&2
       return 1 ;;
@@ -31,7 +33,17 @@ kit_cell='module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK)
   assign GCLK = CLK & enable_latch;
 endmodule'
 
-# Each variant passes only when +test=murphi fails on its RTL.
+# The protocol models' variants are tried with +test=murphi. The lane before its retry fix, whose
+# refused retry gives up its turn, is tried behind a full table and behind the credit limit.
+test_of() {
+  case $1 in
+    retry_turn) echo "+test=turns +resource=entry" ;;
+    retry_turn_credit) echo "+test=turns +resource=credit" ;;
+    *) echo "+test=murphi" ;;
+  esac
+}
+
+# Each variant passes only when its test fails on its RTL.
 status=0
 for variant in $variants; do
   dir=$out/$variant
@@ -56,7 +68,7 @@ for variant in $variants; do
       exit 2
     }
 
-  timeout 300 "$dir/obj/foil_tb" +test=murphi +seed=1 +period_ns=1.25 > "$dir/run.log" 2>&1
+  timeout 300 "$dir/obj/foil_tb" $(test_of "$variant") +seed=1 +period_ns=1.25 > "$dir/run.log" 2>&1
   verdict=$(grep -E 'BENCH (PASS|FAIL)' "$dir/run.log" | tail -1)
   case $verdict in
     "BENCH FAIL"*) echo "$variant: caught: ${verdict#BENCH FAIL }" ;;

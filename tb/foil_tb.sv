@@ -26,6 +26,7 @@ module foil_tb;
   localparam int AXI_SETTLE = 4;         // clk_axi edges for an asserted reset to reach the ports
   localparam int UNLOCK_WAIT = 16;       // cycles an unlock may wait at its port, any traffic
   localparam int UNLOCK_CONTENTION = 8;  // cycles an engine may wait behind other engines' unlocks
+  localparam int PIPELINE_EDGES = 10;    // unlock transfer to the next grant at its port, uncontended
 
   // GENERATOR MODES
   localparam int GEN_NONE = 0;
@@ -217,6 +218,7 @@ module foil_tb;
   int last_progress;
   bit progress_exempt;
   int grants_seen;
+  int eng_taken[4];                       // grant transfers at each engine port
 
   // AXI MONITOR STATE
   bit axi_rd_busy;
@@ -577,6 +579,7 @@ module foil_tb;
           if (!model.taken(e, grant_data[e], cyc + 1)) fail_now(model.error);
           id = model.tag_owner[grant_data[e][11:0]];
           eng_outstanding[e]++;
+          eng_taken[e]++;
           schedule_unlock(e, id, cyc + 1);
         end
       end else if (g_prev_valid[e] && !g_prev_xfer[e] && cyc > core_rise_cyc + 1) begin
@@ -1223,6 +1226,7 @@ module foil_tb;
     progress_exempt = 0;
     last_progress = 0;
     grants_seen = 0;
+    for (int e = 0; e < 4; e++) eng_taken[e] = 0;
     n_lock = 64;
     for (int q = 0; q < 256; q++) quad_busy[q] = 0;
     for (int t = 0; t < 4096; t++) tag_used[t] = 0;
@@ -1261,6 +1265,7 @@ module foil_tb;
       "directed": test_directed();
       "random": test_random();
       "murphi": test_murphi();
+      "turns": test_turns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

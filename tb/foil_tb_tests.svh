@@ -408,21 +408,23 @@
     engines_default();
 
     // round robin among marked quads and among engines' unlocks, in every lane and bank
-    retry_single_entries(bank, 0, 14, 17);
+    retry_turns_all(bank, 1, 1);
     for (int b = 0; b < 4; b++)
-      for (int lane = 0; lane < 2; lane++)
-        case ((b * 2 + lane + bank) % 4)
-          0: retry_rotation(b, lane, '{3, 8, 17, 30});
-          1: retry_rotation(b, lane, '{0, 1, 2, 3});
-          2: retry_rotation(b, lane, '{12, 13, 26, 31});
-          default: retry_rotation(b, lane, '{5, 14, 15, 22});
-        endcase
+      for (int lane = 0; lane < 2; lane++) begin
+        int words[4];
+        rotation_words(((b - bank + 4) % 4) * 2 + lane, words);
+        retry_rotation(b, lane, words);
+      end
     for (int b = 0; b < 4; b++) unlock_round_robin(b);
 
     // the credit limit of each engine in every bank
     engines_random(1, 10, 100);
     for (int e = 0; e < 4; e++) credit_limit(e);
     engines_default();
+
+    // every lane's marked heads retried on their own engine's credit
+    for (int b = 0; b < 4; b++)
+      for (int lane = 0; lane < 2; lane++) retry_own_credit(b, lane);
 
     progress_exempt = 0;
     check_counters("tablefull");
@@ -1452,89 +1454,277 @@
     check_count_word(quad);
   endtask
 
-  // Two marked quads of one lane, each with a list of four empty-cover fragments, behind a full
-  // lock table, with six entries freed one at a time. The retry chosen in the cycle after the
-  // winner's finds the entry taken and is refused, but it keeps its turn, so the quads share the
-  // entries in turn. Neither may take two grants in a row while the other still has a listed
-  // fragment, which ends at 3 and 3.
-  task automatic retry_single_entries(input int bank, input int lane, input int wa, input int wb);
-    int qa;
-    int qb;
-    int fill[$];
+  // Every lock entry of a bank held, one pixel each, on quads other than those listed. Returns
+  // the fragments in acceptance order.
+  task automatic fill_lock_table(input int bank, input int keep[$], output int fill[$]);
     int pixels[$];
-    int na;
-    int nb;
-    int a[$];
-    int b[$];
+    logic [47:0] data[$];
     int start;
-    int order[$];
-    int taken_a;
-    int taken_b;
-    string order_text;
-    qa = quad_of(bank, lane, wa);
-    qb = quad_of(bank, lane, wb);
-    for (int e = 0; e < 4; e++) eng_hold[e] = 1;
     for (int l = 0; l < 2; l++)
-      for (int w = 0; w < 32; w++)
-        if (quad_of(bank, l, w) != qa && quad_of(bank, l, w) != qb)
-          for (int p = 0; p < 4; p++) pixels.push_back(quad_of(bank, l, w) * 4 + p);
+      for (int w = 0; w < 32; w++) begin
+        bit kept;
+        kept = 0;
+        foreach (keep[i]) if (keep[i] == quad_of(bank, l, w)) kept = 1;
+        if (!kept) for (int p = 0; p < 4; p++) pixels.push_back(quad_of(bank, l, w) * 4 + p);
+      end
     pixels.shuffle();
-    for (int i = 0; i < n_lock; i++) begin
-      int id;
-      send_one(make_frag(pixels[i] / 4, 1 << (pixels[i] % 4), $urandom_range(3)), id);
-      fill.push_back(id);
+    for (int i = 0; i < n_lock; i += 2) begin
+      data.push_back(make_frag(pixels[i] / 4, 1 << (pixels[i] % 4), $urandom_range(3)));
+      data.push_back(make_frag(pixels[i + 1] / 4, 1 << (pixels[i + 1] % 4), $urandom_range(3)));
+      push_pair(1, data[i], 1, data[i + 1]);
     end
     start = cyc;
     while (model.held_count[bank] < n_lock) begin
-      if (cyc - start > 1000) fail("single entries: table not filled");
+      if (cyc - start > 1000) fail($sformatf("bench: lock table of bank %0d not filled", bank));
       @(tick);
     end
-    for (int i = 0; i < 4; i++) begin
-      int id;
-      send_one(make_frag(qa, 0, $urandom_range(3)), id);
-      a.push_back(id);
-      send_one(make_frag(qb, 0, $urandom_range(3)), id);
-      b.push_back(id);
-    end
-    wait_cycles(40);
+    fill.delete();
+    foreach (data[i]) fill.push_back(frag_of_tag(data[i]));
+  endtask
 
-    // which quad each freed entry went to
-    taken_a = 0;
-    for (int i = 0; i < 6; i++) begin
-      void'(release_frag(fill[i], cyc + 2));
+  // A stalled engine takes exactly one more grant, which returns one credit to that grant's bank.
+  task automatic take_one_grant(input int e);
+    int taken_before;
+    int start;
+    taken_before = eng_taken[e];
+    eng_own_limit[e] = eng_outstanding[e] + 1;
+    eng_stall_until[e] = 0;
+    start = cyc;
+    while (eng_taken[e] == taken_before) begin
+      if (cyc - start > 200) fail($sformatf("bench: engine %0d has no grant to take", e));
+      @(tick);
+    end
+    eng_stall_until[e] = 1 << 30;
+    eng_own_limit[e] = 0;
+  endtask
+
+  function automatic int granted_of(input int ids[$]);
+    int count;
+    count = 0;
+    foreach (ids[i]) count += (model.f_state[ids[i]] != ST_WAIT);
+    return count;
+  endfunction
+
+  // Two marked quads of one lane, A on word wa and B on word wb, each with a list of three
+  // empty-cover fragments, behind a full lock table (entries freed one at a time) or an engine
+  // with no credit in the bank (credits returned one at a time). A is marked alone and takes the
+  // first entry or credit alone. B is marked next, so round robin gives B the following one. The
+  // retry chosen in the cycle after the winner's finds the entry or credit gone and keeps its
+  // turn, so the four that follow go B A B A, and neither waits for more than one grant of the
+  // other. A lane whose refused retry gives up its turn repeats B, and one whose pointer stays on
+  // a quad it has just served repeats A.
+  task automatic retry_turns(input int bank, input int lane, input int wa, input int wb, input bit by_credit);
+    int qa;
+    int qb;
+    int s;
+    int fill[$];
+    int a[$];
+    int b[$];
+    int decided[$];
+    int order[$];
+    logic [47:0] data[$];
+    string order_text;
+    string what;
+    string resource;
+    qa = quad_of(bank, lane, wa);
+    qb = quad_of(bank, lane, wb);
+    // The stalled engine is 0 because sign-off's mutant netlist reads every wake-pending engine
+    // but word 0's as engine 0, and the case must pass there too.
+    s = 0;
+    what = by_credit ? "credit turns" : "entry turns";
+    resource = by_credit ? "credits" : "lock entries";
+    if (model.held_count[bank] != 0) fail($sformatf("bench: %s need an empty lock table in bank %0d", what, bank));
+    for (int e = 0; e < 4; e++) eng_hold[e] = 1;
+
+    // the shared resource: a full table, or 32 grants queued at stalled engine s
+    if (by_credit) begin
+      int others[$];
+      eng_stall_until[s] = 1 << 30;
+      for (int l = 0; l < 2; l++)
+        for (int w = 0; w < 32; w++)
+          if (quad_of(bank, l, w) != qa && quad_of(bank, l, w) != qb) others.push_back(quad_of(bank, l, w));
+      others.shuffle();
+      for (int i = 0; i < 32; i += 2) push_pair(1, make_frag(others[i], 15, s), 1, make_frag(others[i + 1], 15, s));
+      wait_rast_idle(500);
       wait_cycles(40);
-      na = 0;
-      nb = 0;
-      foreach (a[j]) na += (model.f_state[a[j]] == ST_GRANT);
-      foreach (b[j]) nb += (model.f_state[b[j]] == ST_GRANT);
-      if (na + nb != i + 1) fail($sformatf("single entries: %0d grants after %0d entries were freed", na + nb, i + 1));
-      order.push_back(na > taken_a ? wa : wb);
-      taken_a = na;
+    end else begin
+      fill_lock_table(bank, '{qa, qb}, fill);
+    end
+
+    // A marked alone and served alone
+    for (int i = 0; i < 3; i++) begin
+      data.push_back(make_frag(qa, 0, by_credit ? s : $urandom_range(3)));
+      push_one(data[i]);
+    end
+    wait_rast_idle(200);
+    wait_cycles(20);
+    foreach (data[i]) a.push_back(frag_of_tag(data[i]));
+    if (granted_of(a) != 0) fail($sformatf("%s: fragment granted on word %0d of bank %0d lane %0d with no %s free", what, wa, bank,
+                                            lane, resource));
+    for (int k = 0; k < 5; k++) begin
+      if (k == 1) begin
+        data.delete();
+        for (int i = 0; i < 3; i++) begin
+          data.push_back(make_frag(qb, 0, by_credit ? s : $urandom_range(3)));
+          push_one(data[i]);
+        end
+        wait_rast_idle(200);
+        wait_cycles(20);
+        foreach (data[i]) b.push_back(frag_of_tag(data[i]));
+      end
+      if (by_credit) begin
+        take_one_grant(s);
+        wait_cycles(24);
+      end else begin
+        int start;
+        void'(release_frag(fill[k], cyc + 2));
+        start = cyc;
+        while (granted_of(a) + granted_of(b) < k + 1) begin
+          if (cyc - start > 200) fail($sformatf("%s: no grant after lock entry %0d of 5 was freed", what, k + 1));
+          @(tick);
+        end
+        wait_cycles(4);
+      end
+    end
+
+    // decision order: by presentation behind a full table, by lock slot behind the credit
+    // limit, since no entry is freed there until every listed fragment is granted
+    if (by_credit) begin
+      int start;
+      eng_stall_until[s] = 0;
+      start = cyc;
+      while (granted_of(a) + granted_of(b) < 6) begin
+        if (cyc - start > 500) fail($sformatf("%s: listed fragments not granted once engine %0d took its grants", what, s));
+        @(tick);
+      end
+      foreach (a[i]) decided.push_back(a[i]);
+      foreach (b[i]) decided.push_back(b[i]);
+      decided.sort() with (model.f_handle[item][9:3]);
+      for (int i = 0; i < 5; i++) order.push_back(model.f_quad[decided[i]] == qa ? 0 : 1);
+    end else begin
+      foreach (a[i]) if (model.f_state[a[i]] != ST_WAIT) decided.push_back(a[i]);
+      foreach (b[i]) if (model.f_state[b[i]] != ST_WAIT) decided.push_back(b[i]);
+      decided.sort() with (model.f_present[item]);
+      foreach (decided[i]) order.push_back(model.f_quad[decided[i]] == qa ? 0 : 1);
     end
     order_text = "";
-    foreach (order[i]) order_text = {order_text, $sformatf(" %0d", order[i])};
-    $display("[%0d] single entries: words %0d and %0d of lane %0d took %0d and %0d of 6 entries freed one at a time, in the order%s",
-             cyc, wa, wb, lane, na, nb, order_text);
-
-    // turns
-    taken_a = 0;
-    taken_b = 0;
-    foreach (order[i]) begin
-      int other;
-      int other_left;
-      other = order[i] == wa ? wb : wa;
-      other_left = order[i] == wa ? b.size() - taken_b : a.size() - taken_a;
-      if (i > 0 && order[i] == order[i - 1] && other_left > 0)
-        fail($sformatf("single entries: word %0d took entries %0d and %0d in a row while word %0d still had %0d listed (order%s)",
-                       order[i], i, i + 1, other, other_left, order_text));
-      if (order[i] == wa) taken_a++;
-      else taken_b++;
-    end
-    if (na != 3 || nb != 3)
-      fail($sformatf("single entries: words %0d and %0d took %0d and %0d of 6 freed entries, expected 3 and 3", wa, wb, na, nb));
+    foreach (order[i]) order_text = {order_text, $sformatf(" %0d", order[i] ? wb : wa)};
+    $display("[%0d] %s: bank %0d lane %0d, words %0d and %0d took five %s freed one at a time in the order%s", cyc, what,
+             bank, lane, wa, wb, resource, order_text);
+    if (order.size() != 5) fail($sformatf("%s: %0d grants for five freed %s", what, order.size(), resource));
+    if (order[0] != 0) fail($sformatf("%s: word %0d granted while word %0d was the only marked quad (order%s)", what, wb, wa, order_text));
+    for (int i = 1; i < 5; i++)
+      if (order[i] != (i % 2))
+        fail($sformatf("%s: bank %0d lane %0d, word %0d took turn %0d of 5 in the order%s, expected %0d %0d %0d %0d %0d", what, bank, lane,
+                       order[i] ? wb : wa, i + 1, order_text, wa, wb, wa, wb, wa));
     release_all();
     for (int e = 0; e < 4; e++) eng_hold[e] = 0;
-    wait_drain(3000, "single entries");
+    eng_stall_until[s] = 0;
+    wait_drain(3000, what);
+  endtask
+
+  // Every quad of one lane marked behind a full lock table while engine s has no credit in the
+  // bank. 32 grants queued at stalled engine s hold one pixel of each quad of the other lane,
+  // and held grants for the other engines fill the rest of the table. Each quad of the lane gets
+  // two empty-cover fragments, for engines s^1 and then s^2, which are refused and marked. As the
+  // held entries are freed, every marked quad must be retried on a credit of its own head's
+  // engine, whatever engine s holds.
+  task automatic retry_own_credit(input int bank, input int lane);
+    int s;
+    int other;
+    int ids[$];
+    int start;
+    logic [47:0] data[$];
+    // Never engine 0, which sign-off's mutant netlist gives every marked head.
+    s = 1 + (bank * 2 + lane + 2) % 3;
+    other = 1 - lane;
+    if (model.held_count[bank] != 0) fail($sformatf("bench: own-credit case needs an empty lock table in bank %0d", bank));
+    engines_random(1, 5, 100);
+    for (int e = 0; e < 4; e++) eng_hold[e] = 1;
+    eng_stall_until[s] = 1 << 30;
+    for (int w = 0; w < 32; w += 2) push_pair(1, make_frag(quad_of(bank, other, w), 1, s), 1, make_frag(quad_of(bank, other, w + 1), 1, s));
+    for (int i = 0; i < n_lock - 32; i += 2)
+      push_pair(1, make_frag(quad_of(bank, other, i % 32), 2 << (i / 32), (s + 1 + i % 3) % 4),
+                1, make_frag(quad_of(bank, other, (i + 1) % 32), 2 << ((i + 1) / 32), (s + 1 + (i + 1) % 3) % 4));
+    wait_rast_idle(500);
+    start = cyc;
+    while (model.held_count[bank] < n_lock - 32) begin
+      if (cyc - start > 500) fail("bench: own-credit case, table not filled");
+      @(tick);
+    end
+    wait_cycles(20);
+
+    for (int w = 0; w < 32; w += 2) begin
+      data.push_back(make_frag(quad_of(bank, lane, w), 0, s ^ 1));
+      data.push_back(make_frag(quad_of(bank, lane, w + 1), 0, s ^ 1));
+      push_pair(1, data[w], 1, data[w + 1]);
+    end
+    for (int w = 0; w < 32; w += 2) begin
+      data.push_back(make_frag(quad_of(bank, lane, w), 0, s ^ 2));
+      data.push_back(make_frag(quad_of(bank, lane, w + 1), 0, s ^ 2));
+      push_pair(1, data[32 + w], 1, data[33 + w]);
+    end
+    wait_rast_idle(1000);
+    wait_cycles(20);
+    foreach (data[i]) ids.push_back(frag_of_tag(data[i]));
+    if (granted_of(ids) != 0) fail("own-credit case: fragment granted with the lock table full");
+
+    for (int e = 0; e < 4; e++) if (e != s) release_engine(e);
+    start = cyc;
+    foreach (ids[i])
+      while (model.f_state[ids[i]] == ST_WAIT) begin
+        if (cyc - start > 1500)
+          fail($sformatf("own-credit case: word %0d of bank %0d lane %0d, head for engine %0d, not retried in %0d cycles while engine %0d has no credit",
+                         foil_model::waddr_of(model.f_quad[ids[i]]), bank, lane, model.f_tag[ids[i]] / 1024, cyc - start, s));
+        @(tick);
+      end
+    $display("[%0d] own-credit case: 64 marked heads of bank %0d lane %0d for engines %0d and %0d granted in %0d cycles, engine %0d without credit",
+             cyc, bank, lane, s ^ 1, s ^ 2, cyc - start, s);
+    eng_stall_until[s] = 0;
+    release_engine(s);
+    wait_drain(3000, "own-credit case");
+    engines_default();
+  endtask
+
+  // Words of the two quads of retry_turns and of the four of retry_rotation, by lane. The first
+  // words of the turn pairs are even, and the rotation sets together hold every word once.
+  function automatic void turn_words(input int index, output int wa, output int wb);
+    case (index)
+      0: begin wa = 14; wb = 17; end
+      1: begin wa = 24; wb = 3; end
+      2: begin wa = 0; wb = 31; end
+      3: begin wa = 8; wb = 9; end
+      4: begin wa = 30; wb = 1; end
+      5: begin wa = 6; wb = 22; end
+      6: begin wa = 18; wb = 11; end
+      default: begin wa = 2; wb = 28; end
+    endcase
+  endfunction
+
+  function automatic void rotation_words(input int index, output int words[4]);
+    case (index)
+      0: words = '{3, 8, 17, 30};
+      1: words = '{0, 1, 2, 31};
+      2: words = '{12, 13, 26, 27};
+      3: words = '{5, 14, 15, 22};
+      4: words = '{4, 6, 7, 9};
+      5: words = '{10, 11, 16, 18};
+      6: words = '{19, 20, 21, 23};
+      default: words = '{24, 25, 28, 29};
+    endcase
+  endfunction
+
+  // Retry turns in every lane of every bank, behind a full table and behind the credit limit.
+  // The first bank's lane 0 is the offset, so that seed 5 keeps bank 1 lane 0 on words 14 and 17.
+  task automatic retry_turns_all(input int offset, input bit by_entry, input bit by_credit);
+    for (int b = 0; b < 4; b++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int wa;
+        int wb;
+        turn_words(((b - offset + 4) % 4) * 2 + lane, wa, wb);
+        if (by_entry) retry_turns(b, lane, wa, wb, 0);
+        if (by_credit) retry_turns(b, lane, wa, wb, 1);
+      end
   endtask
 
   // Four quads of one lane, each with a locked fragment, a full-cover fragment behind it and a
@@ -1748,7 +1938,23 @@
       dbg_read(1, b, 32, word);
       if (word[0]) fail($sformatf("credit limit: bank %0d decided more than 32 grants for stalled engine %0d", b, e));
     end
+
+    // The 128 queued grants leave at one a cycle, less a cycle for each of the eight grants
+    // still to be decided, which reach the queue while it drains.
     eng_stall_until[e] = 0;
+    begin
+      int start;
+      int base;
+      start = cyc;
+      base = eng_taken[e];
+      while (eng_taken[e] - base < 120) begin
+        if (cyc - start > 400) fail($sformatf("credit limit: engine %0d took only %0d queued grants in 400 cycles", e, eng_taken[e] - base));
+        @(tick);
+      end
+      $display("[%0d] credit limit: engine %0d took 120 queued grants in %0d cycles", cyc, e, cyc - start);
+      if (cyc - start > 120 + 8 + 4)
+        fail($sformatf("credit limit: engine %0d took 120 queued grants in %0d cycles, so its queue does not drain at one a cycle", e, cyc - start));
+    end
     wait_drain(3000, "credit limit");
   endtask
 
@@ -1770,6 +1976,20 @@
     cex_retry(bank, 0, 40);
     progress_exempt = 0;
     check_counters("murphi");
+  endtask
+
+  // The turn-taking cases alone, in every lane of every bank, for trying them against broken
+  // variants of the lane (make tb-broken). +resource=entry or +resource=credit runs one kind.
+  // The sign-off runs reach them inside tablefull.
+  task automatic test_turns();
+    string resource;
+    if (!$value$plusargs("resource=%s", resource)) resource = "both";
+    max_cycles = 30000;
+    progress_exempt = 1;
+    engines_default();
+    retry_turns_all(seed % 4, resource != "credit", resource != "entry");
+    progress_exempt = 0;
+    check_counters("turns");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1796,6 +2016,9 @@
     wait_state(w, ST_GRANT, 200, "latency probe: waiting fragment");
     $display("[%0d] latency probe bank %0d lane %0d: unlock at edge %0d, grant presented after edge %0d, %0d cycles", cyc, bank,
              lane, model.f_unlock[l], model.f_present[w], model.f_present[w] - model.f_unlock[l] + 1);
+    if (model.f_present[w] - model.f_unlock[l] + 1 != PIPELINE_EDGES)
+      fail($sformatf("latency probe bank %0d lane %0d: grant after %0d edges with nothing competing, the pipeline has %0d", bank,
+                     lane, model.f_present[w] - model.f_unlock[l] + 1, PIPELINE_EDGES));
     wait_drain(500, "latency probe");
   endtask
 
@@ -1823,6 +2046,72 @@
     $display("[%0d] latency behind a busy bank: bank %0d, unlock at edge %0d, grant after edge %0d, %0d cycles", cyc, bank,
              model.f_unlock[l], model.f_present[w], model.f_present[w] - model.f_unlock[l] + 1);
     wait_drain(500, "busy-bank probe");
+  endtask
+
+  // A debug read of a marked quad's count word while a lock entry is freed for that quad's
+  // retry. A debug read that has waited less than eight cycles goes after wakes, so it may hold
+  // the quad's operation slot for one cycle and no longer. The lock table is full of held
+  // fragments and the quad has a list of empty covers; each trial frees one entry, the first
+  // two with no debug read, the others with the read's AR transfer 0 to 14 cycles before the
+  // unlock.
+  task automatic debug_beside_wake(input int bank, input int lane);
+    int quad;
+    int fill[$];
+    int x[$];
+    int reference;
+    logic [47:0] data[$];
+    quad = quad_of(bank, lane, $urandom_range(31));
+    for (int e = 0; e < 4; e++) eng_hold[e] = 1;
+    fill_lock_table(bank, '{quad}, fill);
+    for (int i = 0; i < 12; i++) begin
+      data.push_back(make_frag(quad, 0, $urandom_range(3)));
+      push_one(data[i]);
+    end
+    wait_rast_idle(200);
+    wait_cycles(20);
+    foreach (data[i]) x.push_back(frag_of_tag(data[i]));
+
+    reference = 0;
+    reg_write(A_DBG_SEL, (bank << 8) | (lane * 32 + foil_model::waddr_of(quad)));
+    for (int k = 0; k < 10; k++) begin
+      int latency;
+      if (k < 2) begin
+        void'(release_frag(fill[k], cyc + 2));
+      end else begin
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [1:0] resp;
+        int axi_latency;
+        bit aborted;
+        string msg;
+        fork
+          axi_read(A_DBG_DATA0, low, resp, axi_latency, aborted);
+          begin
+            int ar_seen;
+            ar_seen = axi_ar_edge;
+            while (axi_ar_edge == ar_seen) @(posedge clk_axi);
+            void'(release_frag(fill[k], axi_ar_core + 2 * (k - 2)));
+          end
+        join
+        if (resp != 2'b00) fail("debug beside a wake: debug read answered with an error");
+        reg_read(A_DBG_DATA1, high);
+        msg = model.check_count_word(quad, {high, low});
+        if (msg != "") fail({"debug beside a wake: ", msg});
+      end
+      wait_state(x[k], ST_GRANT, 300, "debug beside a wake");
+      latency = model.f_present[x[k]] - model.f_unlock[fill[k]];
+      if (k < 2) begin
+        if (latency > reference) reference = latency;
+      end else if (latency > reference + 1) begin
+        fail($sformatf("debug beside a wake: bank %0d lane %0d, retry granted %0d cycles after its entry was freed with a debug read of the quad pending, %0d without",
+                       bank, lane, latency, reference));
+      end
+    end
+    $display("[%0d] debug beside a wake: bank %0d lane %0d, retry granted %0d cycles after an entry was freed, no later with a debug read of the quad",
+             cyc, bank, lane, reference);
+    release_all();
+    for (int e = 0; e < 4; e++) eng_hold[e] = 0;
+    wait_drain(2000, "debug beside a wake");
   endtask
 
   // DR-1: two unlocks on one quad one cycle apart.
@@ -1982,6 +2271,9 @@
       cex_back_to_back($urandom_range(3), $urandom_range(1), offset, 4'b0001);
       cex_back_to_back($urandom_range(3), $urandom_range(1), offset, 4'b0100);
     end
+
+    // DR-8: a debug read goes after a wake of its own quad
+    for (int b = 0; b < 4; b++) debug_beside_wake(b, b % 2);
 
     progress_exempt = 0;
     for (int b = 0; b < 4; b++)

@@ -1,0 +1,255 @@
+Kriens-FOIL test plan
+=====================
+
+The top-level testbench (``tb/foil_tb.sv`` with its tests in ``tb/foil_tb_tests.svh``) drives
+both rasterizer ports, four engine models and an AXI4-Lite master, and checks every port against
+the reference model (``model/foil_model_pkg.sv``). The model does not predict when a grant comes,
+since order at one engine is free. It judges each grant as it is presented against the pixel and
+quad queues in acceptance order, each unlock against the handles it has seen granted, and the
+counters, ERR and the debug window against its own state. The same bench serves every sign-off
+level. The partitions' configurations run it on the whole design with their own instance under
+test.
+
+Runs
+----
+
+Sign-off runs the twelve runs below, each selected with ``+test=NAME`` and a seed. Each run must
+end in ``BENCH PASS`` within its watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - cycles
+   * - ``workload`` seeds 1 and 2
+     - the rated stream, ``FIGURE quads_per_cycle`` (2.0 required), AXI polling and AXI resets
+       under traffic on seed 2
+     - 21,303 each
+   * - ``chains`` seed 3
+     - a single-pixel chain that fills a wait queue, few quads with same-quad pairs, every lane's
+       wait queue turned over with one engine out of credit
+     - 17,189
+   * - ``stalls`` seed 4
+     - 20- and 200-cycle engine stalls, recovery to the rated stream, engines that wait on their
+       own unlocks, one engine at the rated stream
+     - 9,955
+   * - ``tablefull`` seed 5
+     - full lock table, refused heads, no credit, full wait queue, the wake-pending counterexample,
+       retry turns and retry rotation in every lane, unlock round robin, credit limit and queue
+       drain for every engine, retries on each head's own engine credit
+     - 27,179
+   * - ``stale`` seed 6
+     - stale, repeated and wrong-gen unlocks, the next-cycle repeat and gen counterexamples
+     - 6,517
+   * - ``axi`` seed 7
+     - register map, strobes, intake enable and drain, ERR, the debug window under a saturated
+       lane, every field of every lock entry
+     - 36,305
+   * - ``resets`` seed 8
+     - each reset alone in mid-traffic, both at their minimum length from random states, an
+       access in the first cycle after each
+     - 7,441
+   * - ``resets_cross`` seed 9
+     - a core reset in each cycle of a read between the clocks, an AXI reset during a read
+     - 7,281
+   * - ``directed`` seed 10
+     - unlock-to-grant latency on every lane, DR-1, DR-3 and DR-10 traces, the lock-late and
+       back-to-back counterexamples, a debug read beside a wake of its quad
+     - 19,049
+   * - ``random`` seeds 11 and 12
+     - mixed random traffic with a core reset and debug reads
+     - 8,251 and 3,881
+
+Two more tests are not sign-off runs. ``+test=murphi`` runs the Murphi models' counterexamples
+alone and ``+test=turns`` the retry turns alone (``+resource=entry`` or ``+resource=credit`` for
+one kind). ``make tb-broken`` builds each broken variant of the RTL into a copy and requires its
+test to fail.
+
+.. list-table:: Broken variants (``make tb-broken``)
+   :header-rows: 1
+
+   * - variant
+     - change
+     - test
+     - result
+   * - ``lock_late``
+     - the overlap compare misses the grants of the previous cycle
+     - ``murphi``
+     - fails
+   * - ``stale_compare``
+     - no compare with the previous unlock
+     - ``murphi``
+     - fails
+   * - ``retry``
+     - no wake mark on a refused head
+     - ``murphi``
+     - fails
+   * - ``gen``
+     - no gen check
+     - ``murphi``
+     - fails
+   * - ``forward``
+     - no forward register
+     - ``murphi``
+     - fails
+   * - ``retry_turn``
+     - a refused retry gives up its turn (the lane before the fix at the RTL freeze)
+     - ``turns``, ``+resource=entry``
+     - fails: bank 0 lane 0, words 18 and 11 in the order 18 11 11 11 18
+   * - ``retry_turn_credit``
+     - the same
+     - ``turns``, ``+resource=credit``
+     - fails: bank 0 lane 0, words 18 and 11 in the order 18 11 11 11 18
+
+Retry turns
+-----------
+
+The turn-taking rule (Kriens-FOIL specification, Bank lane, Wake-pending vector) is checked in
+every lane of every bank, once behind a full lock table and once behind the credit limit. Each
+case has two marked quads A and B of one lane with three empty-cover fragments each.
+
+- Behind a full table, every entry holds a fragment on one pixel of another quad, and the entries
+  are freed one at a time by unlocks. The order is read from the presented grants.
+- Behind the credit limit, engine 0 is stalled with 32 grants of the bank in its queue, and A and
+  B list fragments for engine 0 only. The engine then takes one grant at a time, which returns one
+  credit. No entry is freed until the end, so the lock slots that A and B were given show the
+  order of the decisions.
+
+A is marked first and takes the first entry or credit alone. B is marked next. Round robin then
+gives B the next one, and the rule gives the order B A B A for the following four, so the check
+expects A B A B A. A lane whose refused retry gives up its turn repeats B, and a lane whose
+pointer stays on the quad it has just served repeats A.
+
+The word pairs are, by the lane's place after bank ``seed % 4`` lane 0 (14 and 17, the pair on
+which the fix was found): 14/17, 24/3, 0/31, 8/9, 30/1, 6/22, 18/11 and 2/28. The first word is
+even in every pair. The looser retry rotation case (four quads, lists ending within 8 cycles of
+each other) stays, with eight sets of four words that together hold every word of a lane once.
+
+Mutant survivors
+----------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level. The table gives
+each survivor of the draw at the RTL freeze and what kills it now. The numbers are sign-off's, and
+the draw is fixed by the text of each expression.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - killed by
+   * - ``foil_bank`` 7 (all)
+     - clock inverted at the link clock gate of lane 1 wait-queue entry 29
+     - equivalent, see below
+   * - ``foil_bank`` 16 (all)
+     - lane 1 retry pointer after a retry of an even word stays on that word
+     - ``tablefull``, retry turns behind a full table: bank 0 lane 1 gives 2 2 28 2 28
+   * - ``foil_bank`` 93 (control)
+     - lane 0's new grant never loads the grant register directly, so it leaves from its lock entry
+       a cycle later
+     - ``directed``, latency probe: 11 edges on bank 0 lane 0 where the pipeline has 10
+       (Kriens-FOIL specification, Pipeline)
+   * - ``foil_bank`` 97 (control)
+     - lane 0 never takes a debug read late, so an idle lane repeats the read until it is urgent
+     - ``directed``, debug read beside a wake: the retry granted 19 cycles after its entry was
+       freed, against 11 without the read
+   * - ``foil_bank`` 102 (control)
+     - lane 1 word 24 left out of the retry choice whenever any new head's engine is pending
+     - ``tablefull``, retry rotation on words 24, 25, 28 and 29 of bank 0 lane 1: lists end 27
+       cycles apart
+   * - ``foil_bank`` 103 (control)
+     - lane 1 word 28's retry judged on the credit of engine ``e | 1`` for a head of engine ``e``
+     - ``tablefull``, retry turns behind the credit limit on bank 0 lane 1: 2 28 28 28 2. The
+       own-credit case covers it as well
+   * - ``foil_tag`` 7 (all)
+     - engine 2's grant queue never reads ahead on a ready engine
+     - ``tablefull``, credit limit: engine 2 took 120 queued grants in 179 cycles
+   * - ``foil_tag`` 17 (all)
+     - entry 7 of bank 1's grant input FIFO written in every cycle the write pointer is at 7
+     - equivalent, see below
+   * - ``foil_tag`` 104 and 106 (control)
+     - bit 29 and bit 21 of an engine event counter's increment stuck at 0
+     - not caught, see below
+   * - ``foil`` 1 (all)
+     - ``u_bank2.parity_q`` loaded in reset and held at 0 out of it
+     - equivalent, see below
+
+The checks that kill them:
+
+- Latency probe (``directed``). With nothing competing, the grant of the fragment waiting on a
+  pixel is presented exactly ``PIPELINE_EDGES`` (10) edges after the unlock transfer, on every
+  lane of every bank.
+- Debug read beside a wake (``directed``, one lane in each bank). A quad is marked behind a full
+  table with twelve empty-cover fragments. Two entries are freed without a debug read to give the
+  reference delay from unlock to grant. Eight more are freed with a debug read of the quad's count
+  word whose AR transfer comes 0 to 14 cycles before the unlock. A debug read that has waited less
+  than eight cycles goes after wakes, so each delay may exceed the reference by one cycle at most.
+  The count word read is checked against the model.
+- Retry turns (``tablefull``), described above.
+- Retry rotation (``tablefull``), with the word sets above.
+- Queue drain (``tablefull``, inside the credit limit case of each engine). After the engine's
+  stall, 128 grants of the four banks wait in its queue. A backlog drains at one grant per cycle
+  (Kriens-FOIL specification, Tag partition), less a cycle for each of the eight grants still to be
+  decided that reach the queue meanwhile, so 120 grants must leave within 132 cycles. The RTL
+  takes 121 to 123.
+- Own-credit retries (``tablefull``, every lane). Engine ``s`` (1 to 3) is stalled with 32 grants
+  that hold one pixel of every quad of the other lane, and held grants fill the rest of the table.
+  Every quad of the lane under test gets two empty-cover fragments, for engines ``s ^ 1`` and
+  ``s ^ 2``. As the held entries are freed, all 64 must be granted within 1,500 cycles while engine
+  ``s`` still has no credit. Across the lanes each bit of a head's engine is tried against a
+  stalled engine that differs in that bit, at both values.
+
+Equivalent and unreachable mutants
+----------------------------------
+
+``foil_bank`` 7. The inverted clock loads entry 29's link at the falling edge of the cycle in
+which it is written, instead of at the next rising edge. Its data (``operation_entry``) is a
+register and does not change in between, so the link holds the same value from the next edge on.
+The link is read in the second half of that cycle only through ``next_head``. That cycle is an
+arrival to a nonempty list (``link_write``), which is never examined, so ``grant`` is low and the
+count word takes the hold word, which does not use ``next_head``. ``engine_pending_head`` does
+load ``next_head``, but it is used only in a cycle after ``mark_later``, which is low in that
+cycle. No port can see the half cycle.
+
+``foil_tag`` 17. Entry 7 is written with the channel's data in cycles without a push only while
+the write pointer is at 7, and such a write can only damage it while the FIFO holds eight entries.
+It never does. The crossbar serves every FIFO head within four cycles (a round robin among four
+banks, and the grant queues always have room), and a credit returned by a pop comes back as a
+push no sooner than six cycles later (tag credit register, top stage, bank input register, credit
+counter, grant register, top stage). If the FIFO was nonempty in each of the last four cycles it
+popped in one of them, and that credit is still on its way, so it holds seven at most. If it was
+empty in one of them it holds four at most, since a bank pushes one grant per cycle.
+
+``foil_tag`` 104 and 106. They change ENG_GRANTS or ENG_UNLOCKS only after 2^29 and 2^21 events.
+The counters are cleared only by a core reset and cannot be loaded, and the bench must not reach
+inside the design, so no run of sign-off's length gets there. They are not equivalent and stay as
+survivors, within the bar of 14 of 20.
+
+``foil`` 1. The inverted reset holds ``parity_q`` at 0 outside reset and loads it from the
+lanes' parity error in reset. Out of reset the lanes never raise a parity error: every count word
+is written by its lane with its own even parity, a read never meets a write of the same address
+on one edge, and a word not written since the reset reads as zero with good parity. In reset the
+lanes' operation registers clear on the first edge, so the parity error is low from then on. The
+bank's reset is a registered copy of the top's and outlasts it, so no pulse reaches the top's
+event register once the top has left reset. Only a memory that flips a bit could show the
+difference, and the bench's memory models cannot.
+
+Mutant simulation of the bank
+-----------------------------
+
+Sign-off simulates its mutants on a netlist that Yosys writes from the RTL. In that netlist the two
+variable part-select writes of each lane's ``wake_engine`` become reads of a two-bit value at a
+negative start index, which Verilator evaluates as if the start were 0. In the mutant runs every
+marked quad but word 0 therefore keeps engine 0 as its head's engine. The RTL runs are not affected,
+and the synthesized netlist, which is mapped to cells, has no such select. The engine choices in the
+checks above allow for it. Retry turns behind the credit limit use engine 0, whose value the netlist
+keeps, and the own-credit case never stalls engine 0, so every run passes on both and the mutants
+still change the result.
+
+Not checked
+-----------
+
+- The lane FIFO high-water mark and the count-store operations per fragment are not visible at
+  the ports and are not measured.
+- The two long-counter mutants above stay survivors.
