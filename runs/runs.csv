@@ -69,3 +69,5 @@ foil-quick-6,2026-12-25,foil,5bb5413,sign-off (slack and electrical only),31.8,0
 flat-4,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"flat timing on foil-quick-6, bank-signoff-3 and tag-signoff-3: PASS in both modes at SS and FF, no slew or load violation; setup +2.7 ps at SS (eng2_grant_ready into the tag queue's read pointer), hold +1.1 ps at FF"
 foil-signoff-4,2026-12-25,foil,5bb5413,sign-off (whole),31.8,0.0,1.1,0,0,927.6,,"SIGNOFF PASS foil: 29 checks pass on foil-final-5 with --record; IR 1.68% VDD, 1.76% VSS; 194.1 mW; drc and lvs pass; mutants 29/30 and 20/20"
 flat-5,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"make flat-timing on the whole runs foil-signoff-4, bank-signoff-3 and tag-signoff-3: PASS, no slew or load violation"
+mutants-bank-5,2026-12-25,foil_bank,90ad3ab,sign-off (mutants only),,,,,,,,"signoff --only mutants on foil_bank with the new bench checks: all 29 of 30, control 20 of 20; the survivor (link clock gate of lane 1 entry 29 inverted) is argued equivalent in doc/test_plan.rst"
+mutants-tag-5,2026-12-25,foil_tag,90ad3ab,sign-off (mutants only),,,,,,,,"signoff --only mutants on foil_tag with the new bench checks: all 29 of 30, control 18 of 20; survivors: entry 7 of a grant input FIFO (argued equivalent) and two event counter bits reached only after 2^21 events"

@@ -38,7 +38,7 @@ builds made stage by stage.
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 5 edges at the bank ports in the bank unit test (`make eco-unit`); not yet run on the top bench |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | not run |
-| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 27/30 and 16/20; 27/30 and 18/20 | foil-signoff-4, bank-signoff-3, tag-signoff-3 | not run |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | not run |
 | foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3 | not built |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4 | not built |
@@ -82,7 +82,9 @@ hand-off) are estimates.
   requirement names neither (design review, ECO-1 and ECO-2).
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
-- The surviving mutants and the retry fairness check (signoff/pending, retry_fairness).
+- Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
+  counter only after 2^21 events (doc/test_plan.rst). The retry fairness row stays in
+  signoff/pending until the broken lane is seen to fail both new turn checks.
 - Release 1.0 has not been declared.
 
 ## Building and testing
