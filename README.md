@@ -71,6 +71,9 @@ hand-off) are estimates.
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
+- Retry fairness: the turn-taking rule is checked in every lane of every bank, behind a full
+  table and behind the credit limit (``tablefull``); the lane before its fix fails both
+  (``tb/broken.sh retry_turn retry_turn_credit``). signoff/pending is empty.
 
 ## What is open
 
@@ -83,8 +86,7 @@ hand-off) are estimates.
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
-  counter only after 2^21 events (doc/test_plan.rst). The retry fairness row stays in
-  signoff/pending until the broken lane is seen to fail both new turn checks.
+  counter only after 2^21 events (doc/test_plan.rst).
 - Release 1.0 has not been declared.
 
 ## Building and testing
