@@ -72,8 +72,8 @@ hand-off) are estimates.
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
 - Retry fairness: the turn-taking rule is checked in every lane of every bank, behind a full
-  table and behind the credit limit (``tablefull``); the lane before its fix fails both
-  (``tb/broken.sh retry_turn retry_turn_credit``). signoff/pending is empty.
+  table and behind the credit limit (`tablefull`); the lane before its fix fails both
+  (`tb/broken.sh retry_turn retry_turn_credit`). signoff/pending is empty.
 
 ## What is open
 
