@@ -175,6 +175,28 @@ the draw is fixed by the text of each expression.
      - ``u_bank2.parity_q`` loaded in reset and held at 0 out of it
      - equivalent, see below
 
+With these checks sign-off's mutant runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught of 30, all modules
+     - caught of 20, control logic
+     - survivors left
+   * - ``foil``
+     - 29 (29 before)
+     - 20 (20 before)
+     - 1, equivalent
+   * - ``foil_bank``
+     - 29 (28 before)
+     - 20 (16 before)
+     - 7, equivalent
+   * - ``foil_tag``
+     - 29 (28 before)
+     - 18 (18 before)
+     - 17, equivalent, and 104 and 106, long counters
+
 The checks that kill them:
 
 - Latency probe (``directed``). With nothing competing, the grant of the fragment waiting on a

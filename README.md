@@ -73,7 +73,7 @@ hand-off) are estimates.
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
 - Retry fairness: the turn-taking rule is checked in every lane of every bank, behind a full
   table and behind the credit limit (`tablefull`); the lane before its fix fails both
-  (`tb/broken.sh retry_turn retry_turn_credit`). signoff/pending is empty.
+  (`tb/broken.sh retry_turn retry_turn_credit`).
 
 ## What is open
 
@@ -87,6 +87,10 @@ hand-off) are estimates.
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
+- signoff/pending holds one `tool:` row: the netlist that sign-off writes for the bank's
+  mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
+  as 0). Nothing fails on it, since the bench's engine choices allow for it; the RTL and the
+  mapped netlist are not affected.
 - Release 1.0 has not been declared.
 
 ## Building and testing
