@@ -71,3 +71,5 @@ foil-signoff-4,2026-12-25,foil,5bb5413,sign-off (whole),31.8,0.0,1.1,0,0,927.6,,
 flat-5,2026-12-25,all,5bb5413,flat timing,2.7,0.0,1.1,,,,,"make flat-timing on the whole runs foil-signoff-4, bank-signoff-3 and tag-signoff-3: PASS, no slew or load violation"
 mutants-bank-5,2026-12-25,foil_bank,90ad3ab,sign-off (mutants only),,,,,,,,"signoff --only mutants on foil_bank with the new bench checks: all 29 of 30, control 20 of 20; the survivor (link clock gate of lane 1 entry 29 inverted) is argued equivalent in doc/test_plan.rst"
 mutants-tag-5,2026-12-25,foil_tag,90ad3ab,sign-off (mutants only),,,,,,,,"signoff --only mutants on foil_tag with the new bench checks: all 29 of 30, control 18 of 20; survivors: entry 7 of a grant input FIFO (argued equivalent) and two event counter bits reached only after 2^21 events"
+clean-signoff-1,2026-12-25,all,1d9fe47,make signoff from a clean checkout (not finished),,,,,,,,"make -j2 signoff THREADS=8 in a fresh clone with an empty build/, started 00:58: foil_tag rebuilt from RTL to GDS and SIGNOFF PASS (28 checks, setup +33.7 ps, hold +7.5 ps, 32.18 mW, the figures of tag-signoff-3); four-state and the tag's scan shift pass; foil_bank was in detailed routing after two hours when the session ended, so the bank, the top and their checks did not run"
+ci-fresh-5,2026-12-25,all,90ad3ab,CI (make check in a fresh clone),,,,,,,,"HOME empty, CI=true bash .ci/run: every step passed in 1990 s, on a machine that the clean make signoff also loaded"

@@ -23,8 +23,9 @@ patch, but not yet implemented on the database.** The figures below come from co
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
 gives each run's commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at
 `2e6938b`. A `make signoff` from a clean checkout has not yet completed: one was started on
-`1d9fe47` and did not finish within the working session, so the levels were signed off from
-builds made stage by stage.
+`1d9fe47`: it rebuilt foil_tag from RTL to SIGNOFF PASS with the figures of tag-signoff-3, and
+was still routing the bank when the working session ended (clean-signoff-1). The bank and the top
+were signed off from builds made stage by stage.
 
 ## Targets and results
 
