@@ -30,3 +30,70 @@ eco-lint: eco-rtl
 
 eco-unit: eco-rtl
 	RTL_DIR=$(abspath $(ECO_RTL)) STEPPING=1 BUILD_DIR=$(abspath $(ECO_DIR)/unit) tests/unit/bank/run.sh
+
+# ECO REVISION OF THE BANK
+# The routed base database takes the gate patch that scripts/eco_gates derives from the
+# next stepping's synthesis. The stage places and routes only what changed, then swaps
+# threshold voltages on the routed database, which mends setup without new cells or wires.
+ECO_BANK_SYNTH := $(BUILD)/foil_bank/results/asap7/foil_bank/eco_synth
+ECO_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/eco
+ECO_BANK_FINAL := $(ECO_BANK)
+ECO_BANK_RTL = $(foreach file,$(bank_RTL),$(abspath $(ECO_RTL))/$(notdir $(file)))
+ECO_GATES := $(ECO_DIR)/foil_bank_gates.tcl
+
+.PHONY: bank-eco-synth bank-eco-gates bank-eco bank-eco-layout bank-eco-views eco-count
+bank-eco-synth: eco-rtl
+	$(FOIL_STAGE) $(bank_STAMPS)/eco_synth "$(ECO_BANK_RTL) $(bank_SDC)" \
+		"$(foreach file,$(bank_CONFIGS),$(file):HEAD $(file):DESIGN $(file):SYNTHESIS)" \
+		"$(ECO_BANK_SYNTH)/1_2_yosys.v" \
+		$(bank_FLOW) FLOW_VARIANT=eco_synth VERILOG_FILES="$(ECO_BANK_RTL)" do-yosys-canonicalize do-yosys do-1_synth
+
+bank-eco-gates: bank-eco-synth bank-repair
+	$(FOIL_STAGE) $(bank_STAMPS)/eco_gates "$(bank_REPAIR)/6_final.v $(ECO_BANK_SYNTH)/1_2_yosys.v scripts/eco_gates" "" \
+		"$(ECO_GATES)" \
+		scripts/eco_gates $(bank_REPAIR)/6_final.v $(ECO_BANK_SYNTH)/1_2_yosys.v --tcl $(ECO_GATES) --work $(ECO_DIR)/cofactors
+
+bank-eco: bank-eco-gates
+	$(FOIL_STAGE) $(bank_STAMPS)/eco \
+		"$(addprefix $(bank_REPAIR)/6_final.,odb spef sdc) $(ECO_GATES) flow/foil_bank/eco.tcl $(bank_SDC) flow/common/asap7_rc.tcl" \
+		"$(call section_bank,FINISHING) $(foreach file,$(bank_CONFIGS),$(file):PLACEMENT $(file):ROUTING)" \
+		"$(addprefix $(ECO_BANK)/6_final.,odb def v spef sdc)" \
+		$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR) FOIL_ECO_GATES=$(CURDIR)/$(ECO_GATES)
+
+bank-eco-layout: bank-eco
+	$(FOIL_STAGE) $(bank_STAMPS)/eco_gds \
+		"$(ECO_BANK_FINAL)/6_final.def" \
+		"$(call section_bank,FINISHING)" "$(ECO_BANK_FINAL)/6_final.gds" \
+		$(bank_FLOW) FLOW_VARIANT=eco do-gds
+
+# One session for each corner, as for the base revision, into views_eco
+bank-eco-views: bank-eco-layout
+	for corner in slow fast typical; do \
+		$(FOIL_STAGE) $(bank_STAMPS)/views_eco_$$corner \
+			"$(ECO_BANK_FINAL)/6_final.odb $(ECO_BANK_FINAL)/6_final.spef $(bank_SDC) flow/common/write_views.tcl flow/common/asap7_rc.tcl" \
+			"$(bank_SECTIONS)" "$(BUILD)/foil_bank/views_eco/foil_bank_$$corner.lib $(BUILD)/foil_bank/views_eco/foil_bank.lef" \
+			$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner FOIL_VIEW_STAGE=6_final FOIL_VIEW_DIR=$(CURDIR)/$(BUILD)/foil_bank/views_eco || exit 1; \
+	done
+
+# Cells added and moved, from the databases' DEF: at most 150 added and 300 moved per bank
+eco-count: bank-eco-layout
+	mkdir -p $(BUILD)/checks
+	scripts/eco_count --start $(bank_REPAIR)/6_final.def --end $(ECO_BANK_FINAL)/6_final.def \
+		--max-added 150 --max-moved 300 --report $(BUILD)/checks/eco_count.txt
+
+# ECO REVISION OF THE TOP
+# The top stands as it was signed off. Its GDS merges the ECO bank's layout, in the flow
+# variant eco, from the base revision's final database.
+ECO_TOP = $(FOIL_BUILD)/results/asap7/foil/eco
+
+.PHONY: foil-eco-gds
+foil-eco-gds: bank-eco-views
+	$(FOIL_STAGE) $(FOIL_BUILD)/stamps/eco_gds \
+		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS)" \
+		"" "$(ECO_TOP)/6_final.gds" \
+		bash -c 'mkdir -p $(ECO_TOP) && cp $(addprefix $(FOIL_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP)/ && \
+		rm -f $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt && \
+		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_GDS=$(abspath $(ECO_BANK)/6_final.gds) \
+			BANK_VIEWS=$(abspath $(BUILD)/foil_bank/views_eco) do-gds'

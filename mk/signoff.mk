@@ -100,10 +100,40 @@ signoff-floorplan: signoff-build-top
 		--partition foil_bank $(SIGNOFF_BANK)/3_3_place_gp.odb \
 		--partition foil_tag $(SIGNOFF_TAG)/3_3_place_gp.odb)
 
+# ECO REVISION
+# The ECO starts from the base revision's final bank, so its steps follow the base's.
+.PHONY: signoff-build-bank-eco signoff-build-top-eco signoff-run-bank-eco signoff-run-top-eco
+.PHONY: signoff-eco-count signoff-scan-bank-eco signoff-flat-timing-eco
+signoff-build-bank-eco: signoff-build-bank
+	$(call signoff_step,build/foil_bank_eco,$(SIGNOFF_MAKE) -j1 bank-eco-views)
+
+signoff-build-top-eco: signoff-build-bank-eco signoff-build-top
+	$(call signoff_step,build/foil_eco,$(SIGNOFF_MAKE) -j1 foil-eco-gds)
+
+signoff-run-bank-eco: signoff-build-bank-eco
+	$(call signoff_step,signoff/foil_bank_eco,signoff run signoff/foil_bank_eco.toml -j $(SIGNOFF_CORES))
+
+signoff-run-top-eco: signoff-build-top-eco signoff-run-bank-eco signoff-run-tag
+	$(call signoff_step,signoff/foil_eco,signoff run signoff/foil_eco.toml -j $(SIGNOFF_CORES) -D build=$(BUILD))
+
+signoff-eco-count: signoff-build-bank-eco
+	$(call signoff_step,eco_count,$(SIGNOFF_MAKE) eco-count)
+
+# The ECO's chains are the base's: the new gates hold no flop.
+signoff-scan-bank-eco: signoff-build-bank-eco
+	$(call signoff_step,scan_shift_sim/foil_bank_eco,scripts/scan_shift_sim foil_bank \
+		--netlist $(ECO_BANK)/6_final.odb --chains $(SIGNOFF_BANK)/scan_chains.tsv \
+		--out $(BUILD)/checks/scan_foil_bank_eco)
+
+signoff-flat-timing-eco: signoff-run-top-eco
+	$(call signoff_step,flat_timing_eco,scripts/flat_timing --root $(BUILD)/signoff --out $(BUILD)/flat_eco \
+		--top foil_eco --bank foil_bank_eco --tag foil_tag)
+
 .PHONY: signoff-steps
 signoff-steps: signoff-run-bank signoff-run-tag signoff-run-top signoff-fourstate \
 	signoff-scan-bank signoff-scan-tag signoff-scan-top signoff-flat-timing signoff-targets \
-	signoff-floorplan
+	signoff-floorplan signoff-run-bank-eco signoff-run-top-eco signoff-eco-count \
+	signoff-scan-bank-eco signoff-flat-timing-eco
 
 # SUMMARY
 # A failed own check that stands in signoff/pending under its step's name, or its script's, is
@@ -114,7 +144,9 @@ signoff-summary:
 	printf '\n%-26s %-8s %s\n' step result "last line of its log"; \
 	for step in build/foil_bank build/foil_tag build/foil signoff/foil_bank signoff/foil_tag \
 			signoff/foil fourstate scan_shift_sim/foil_bank scan_shift_sim/foil_tag \
-			scan_shift_sim/foil flat_timing check_targets check_floorplan; do \
+			scan_shift_sim/foil flat_timing check_targets check_floorplan \
+			build/foil_bank_eco build/foil_eco signoff/foil_bank_eco signoff/foil_eco eco_count \
+			scan_shift_sim/foil_bank_eco flat_timing_eco; do \
 		file=$(SIGNOFF_STEPS)/$${step//\//.}; \
 		status=$$(cat $$file.status 2>/dev/null || echo missing); \
 		last=$$(grep -v '^\s*$$' $$file.log 2>/dev/null | tail -1 | cut -c1-70); \

@@ -22,18 +22,20 @@ proc read_parasitics {file args} {
 
 # NETLISTS
 foreach lib $env(FLAT_LIBS) { read_liberty $lib }
+# Each level's sign-off run by its name: foil, foil_bank and foil_tag, or a revision's own
+array set run [list foil $env(FLAT_TOP) foil_bank $env(FLAT_BANK) foil_tag $env(FLAT_TAG)]
 foreach level {foil_bank foil_tag foil} {
-  if {[catch {read_verilog $root/$level/layout/final.v} message]} { fail "read_verilog $level: $message" }
+  if {[catch {read_verilog $root/$run($level)/layout/final.v} message]} { fail "read_verilog $level: $message" }
 }
 if {[catch {link_design foil} message]} { fail "link_design: $message" }
 
 # PARASITICS
 # The top's own, then each partition's under its instance path.
-read_parasitics $root/foil/parasitics/$corner.spef
+read_parasitics $root/$run(foil)/parasitics/$corner.spef
 set blocks 0
 foreach master {foil_bank foil_tag} {
   foreach cell [get_cells -quiet * -filter "ref_name == $master"] {
-    read_parasitics $root/$master/parasitics/$corner.spef -path [get_full_name $cell]
+    read_parasitics $root/$run($master)/parasitics/$corner.spef -path [get_full_name $cell]
     incr blocks
   }
 }

@@ -1,0 +1,270 @@
+# FUNCTIONAL ECO ON THE ROUTED BANK
+# Run by the flow's 'run' target with FLOW_VARIANT=eco. FOIL_ECO_FROM holds the base revision's
+# final database; FOIL_ECO_GATES is the gate patch written by scripts/eco_gates.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set from $::env(FOIL_ECO_FROM)
+read_db $from/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FOIL_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PLACEMENT BEFORE THE PATCH
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# GATE PATCH
+set ::eco_new {}
+set ::eco_nets {}
+proc eco_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+proc eco_add {master name pins} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { utl::error FLW 960 "ECO: no master $master." }
+  set inst [odb::dbInst_create $::block $cell $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 961 "ECO: $master has no pin $pin." }
+    set net [eco_net $net]
+    $iterm connect $net
+    lappend ::eco_nets $net
+  }
+  lappend ::eco_new $inst
+}
+proc eco_move {name pin net} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 962 "ECO: no instance $name." }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL"} { utl::error FLW 963 "ECO: $name/$pin is not connected." }
+  $iterm disconnect
+  set net [eco_net $net]
+  $iterm connect $net
+  lappend ::eco_nets $old $net
+}
+source $::env(FOIL_ECO_GATES)
+
+# Buffers and inverters whose loads all moved to new gates go, with their output nets.
+set removed 0
+for {set more 1} {$more} {} {
+  set more 0
+  foreach net [lsort -unique $::eco_nets] {
+    if {[catch {$net getName}] || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    lappend ::eco_nets [[$inst findITerm A] getNet]
+    set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets $net]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set more 1
+    break
+  }
+}
+global_connect
+utl::info FLW 964 "ECO: [llength $::eco_new] cells added, $removed buffers and inverters left without loads removed."
+
+# PLACEMENT OF THE NEW GATES
+# Each new gate starts at the centre of the cells that it connects, and legalization moves only
+# the new gates: every other cell is locked.
+remove_fillers
+foreach inst $::eco_new {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [$peer getPlacementStatus] eq "UNPLACED"} continue
+      set box [$peer getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+# gates fed only by other new gates start beside their first placed neighbour
+foreach inst $::eco_new {
+  if {[$inst getPlacementStatus] eq "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getPlacementStatus] eq "PLACED"} {
+        $inst setLocation {*}[[$other getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        break
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} break
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+write_db $::env(RESULTS_DIR)/6_eco_place.odb
+
+# TIMING AT PLACEMENT
+# The base layout's parasitics stand on the nets that the patch leaves alone; the rest are
+# estimated from placement.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $from/6_final.spef
+}
+estimate_parasitics -placement
+utl::info FLW 965 "ECO at placement:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS_DIR)/6_eco_place_paths.rpt
+
+# ROUTING
+# Every net on a new gate or on a reconnected pin loses its wires; the incremental global route
+# and the detailed router redo only those.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+set touched 0
+foreach net [lsort -unique $::eco_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  utl::warn FLW 966 "ECO: $name moved."
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+global_route -end_incremental
+utl::info FLW 967 "ECO: wires of $touched nets removed."
+set_thread_count $::env(NUM_CORES)
+
+# A pin beside a new gate can lose its access point (DRT-1231) on a net whose wires were kept.
+# The error names the pin only in the log: that net loses its wires too, and routing starts again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set cleared {}
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+    break
+  }
+  set pins {}
+  if {[file exists $log]} {
+    set channel [open $log r]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+  }
+  set removed 0
+  foreach {-> pin} $pins {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
+    lappend cleared [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 968 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
+    incr removed
+  }
+  if {$round > 5 || $removed == 0} {
+    utl::error FLW 969 "ECO detailed route stopped: $error"
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# FINISH
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+file copy -force $from/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+utl::info FLW 970 "ECO after routing:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_route_paths.rpt
+
+# VT SWAP
+# The grant on arrival lengthens the count loop. Cells on failing paths take a faster threshold
+# voltage, which keeps their footprint, pins and wires; registers and clock gates keep theirs.
+proc ::foil_eco_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set faster [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} { return $faster }
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 6 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
+      set cell [get_name $lib_cell]
+      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
+      replace_cell [get_full_name $inst] $faster
+      incr swapped
+    }
+  }
+  utl::info FLW 972 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$swapped == 0} break
+}
+utl::info FLW 971 "ECO final:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+utl::info FLW 973 "ECO final: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_final_paths.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/6_eco_final_paths.rpt
+
+# The swapped cells keep their wires, so the database is written again without a new route.
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
