@@ -77,11 +77,14 @@ bank-eco-views: bank-eco-layout
 			CORNERS=$$corner FOIL_VIEW_STAGE=6_final FOIL_VIEW_DIR=$(CURDIR)/$(BUILD)/foil_bank/views_eco || exit 1; \
 	done
 
-# Cells added and moved, from the databases' DEF: at most 150 added and 300 moved per bank
+# Cells added and moved, from the databases' DEF: at most 150 added and 300 moved per bank.
+# parity_q's logic must stand as the base layout has it, since sign-off's equivalence leaves
+# that register undecided (signoff/pending).
 eco-count: bank-eco-layout
 	mkdir -p $(BUILD)/checks
 	scripts/eco_count --start $(bank_REPAIR)/6_final.def --end $(ECO_BANK_FINAL)/6_final.def \
-		--max-added 150 --max-moved 300 --report $(BUILD)/checks/eco_count.txt
+		--max-added 150 --max-moved 300 --report $(BUILD)/checks/eco_count.txt \
+		--start-netlist $(bank_REPAIR)/6_final.v --end-netlist $(ECO_BANK_FINAL)/6_final.v --same-cone parity_q
 
 # ECO REVISION OF THE TOP
 # The top stands as it was signed off. Its GDS merges the ECO bank's layout, in the flow
