@@ -55,7 +55,9 @@
       "+test=resets +stepping=1",
       "+test=resets_cross +stepping=1",
       "+test=directed +stepping=1",
-      "+test=random +stepping=1"
+      "+test=random +stepping=1",
+      "+test=arrival_grant +seed=13 +stepping=1",
+      "+test=eco_wait_queue_full +seed=14 +stepping=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,7 @@
       "+test=resets_cross +seed=9 +stepping=1",
       "+test=directed +seed=10 +stepping=1",
       "+test=random +seed=11 +stepping=1",
-      "+test=random +seed=12 +stepping=1"
+      "+test=arrival_grant +seed=13 +stepping=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -221,9 +221,12 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
        is read as the quad's wait list, and the interface note that an arrival waits for a free
        wait-queue entry in both steppings. The reading must be accepted before the ECO revision
        is handed over.
-     - ``+test=eco_wait_queue_full`` under stepping 1 (proposed). Both fragments must be granted
-       once an entry is free, and none lost.
-     - open
+     - ``+test=eco_wait_queue_full`` seed 14 on both steppings. A and B wait while the lane's 64
+       entries are in use. In the next stepping both are granted on the one entry that an unlock
+       on word 5 frees, and none is lost.
+     - ``eco_wait_queue_full`` seed 14: PASS on both steppings. In the next stepping A and B are
+       presented 4 and 7 cycles after word 5's first fragment. The reading of the requirement is
+       still to be accepted before hand-over.
    * - ECO-2
      - Engine 2 has no grant credit, since 32 of the bank's grants wait in its queue. Word 2 holds
        W on pixel 0 behind a lock, and A for engine 2 arrives on pixel 1. The lock table has room,
@@ -236,8 +239,10 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
        (DR-5), and retrying an arrival that is not the head would need a second mark for each
        quad. The specification already gives both conditions and is to say that they go beyond
        the requirement's text.
-     - ``+test=eco_no_credit`` and ``+test=eco_last_entry`` under stepping 1 (proposed).
-     - open
+     - ``+test=eco_no_credit`` seed 15 and ``+test=eco_last_entry`` seed 16 on both steppings. A
+       still waits 300 cycles after the credits return and goes after W, and an arrival refused
+       for lane 0's claim on the last entry or credit waits until its list's head goes.
+     - ``eco_no_credit`` seed 15 and ``eco_last_entry`` seed 16: PASS on both steppings
    * - ECO-3
      - On word 3, L on pixel 0 is locked and W on pixel 0 waits. A on pixel 1 is granted on
        arrival, and B on pixel 1 then waits behind W. A's unlock examines the head W, which
@@ -251,9 +256,10 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
        first waiting fragment of its quad when the unlock takes effect, in both steppings, and the
        bench's latency check is to apply only then. Waking a fragment behind the head would need a walk of the list and is outside
        the ECO.
-     - ``+test=eco_latency_behind_head`` under stepping 1 (proposed), and its first-stepping
-       form with the blocking fragment arriving between A and B.
-     - open
+     - ``+test=eco_latency_behind_head`` seed 17 on both steppings, with W before A and with W
+       between A and B. B still waits 300 cycles after A's unlock and goes after W. The bench
+       applies the 11-cycle limit only to the first waiting fragment of a quad.
+     - ``eco_latency_behind_head`` seed 17: PASS on both steppings
    * - ECO-4
      - A fragment with an empty cover arrives for engine 2, which has no credit, on word 2, whose
        list holds a waiting fragment. The specification (Steppings) says that such a fragment
@@ -263,8 +269,9 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
      - low
      - Both sentences now say that it is granted on arrival when a lock entry and a credit for its
        engine are free.
-     - ``+test=eco_empty_cover`` under stepping 1 (proposed).
-     - open
+     - ``+test=eco_empty_cover`` seed 18 on both steppings, with the lock table full, without a
+       credit, and with both free.
+     - ``eco_empty_cover`` seed 18: PASS on both steppings
    * - ECO-5
      - Lane 0 takes the last lock entry in the cycle in which lane 1 examines an arrival past a
        nonempty list. The specification's Lock table section says that lane 1's head is then
@@ -275,8 +282,9 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
      - low
      - Both sections now refer to the Steppings section for an arrival examined past a nonempty
        list.
-     - ``+test=eco_last_entry`` under stepping 1 (proposed), as for ECO-2.
-     - open
+     - ``+test=eco_last_entry`` seed 16 on both steppings, with one and with two entries or
+       credits left. With two left the next stepping grants lane 1's arrival at once.
+     - ``eco_last_entry`` seed 16: PASS on both steppings
 
 Found sound
 ~~~~~~~~~~~

@@ -63,8 +63,9 @@ end in ``BENCH PASS`` within its watchdog.
 
 Two more tests are not sign-off runs. ``+test=murphi`` runs the Murphi models' counterexamples
 alone and ``+test=turns`` the retry turns alone (``+resource=entry`` or ``+resource=credit`` for
-one kind). ``make tb-broken`` builds each broken variant of the RTL into a copy and requires its
-test to fail.
+one kind). The six runs of the next stepping (Steppings) are not sign-off runs either, since
+sign-off takes twelve runs at most. ``make tb-broken`` builds each broken variant of the RTL into
+a copy and requires each of its runs to fail.
 
 .. list-table:: Broken variants (``make tb-broken``)
    :header-rows: 1
@@ -101,6 +102,237 @@ test to fail.
      - the same
      - ``turns``, ``+resource=credit``
      - fails: bank 0 lane 0, words 18 and 11 in the order 18 11 11 11 18
+
+Steppings
+---------
+
+The bench runs every run on both steppings. ``+stepping=0``, the default, names the frozen RTL and
+``+stepping=1`` the next stepping, whose RTL ``make eco-rtl`` writes into the build folder. No
+register tells the two apart, so the plusarg must match the RTL that the bench was built with.
+``make tb-all`` builds the bench on the frozen RTL and runs the eighteen runs of ``TB_RUNS`` with
+``+stepping=0``, ``make tb-all-eco`` does the same on the patched copy with ``+stepping=1``, and
+``make tb-steppings`` runs both. ``make check`` runs them in CI, in about four minutes with four
+threads. Sign-off's bench check runs only the first twelve, on the frozen RTL.
+
+The model is built with the stepping, and two of its rules depend on it:
+
+- Grant on arrival. An arrival to an idle lane is examined at once when no earlier fragment is
+  pending on a covered pixel, the unlocks taken on its own edge counted first, and in the first
+  stepping only when no earlier fragment of its quad waits either (Kriens-FOIL specification,
+  Steppings). The directed runs below expect such an arrival, with a lock entry and a credit for
+  its engine free and nothing else competing, to be presented exactly 10 edges after its transfer
+  (Kriens-FOIL interface, Engine ports), and every other arrival to wait.
+- Quad order. In the first stepping no grant may be presented ahead of an older fragment of its
+  quad that is still blocked on a pixel. The next stepping grants an arrival past its quad's
+  list, so there a grant may pass such a fragment only when every earlier fragment on its own
+  pixels can have been unlocked before its arrival was examined. An unlock reaches the lane
+  operation at least 4 edges after its transfer, and the arrival's operation comes at least 5
+  edges before its grant is presented and, while its lane has room, within 64 edges of its
+  acceptance.
+
+Every other check is the same in both steppings. The unlock-to-grant limit of 11 cycles applies
+only to the first waiting fragment of a quad (Kriens-FOIL interface, Engine ports, Latency), which
+is the fragment the model samples, so ECO-3 needs no change to it.
+
+.. list-table:: Runs for the steppings
+   :header-rows: 1
+
+   * - run
+     - case
+     - first stepping
+     - next stepping
+   * - ``arrival_grant`` seed 13
+     - on every lane an arrival to an empty list, and one on a free pixel while W waits in its
+       quad's list (count word read before and after)
+     - empty list: 10 edges. Past W: waits, its entry becomes the list's tail
+     - 10 edges in both cases, head, tail and bit 40 of the count word unchanged
+   * -
+     - two arrivals of one bank on one edge past waiting fragments, in two lanes (port 0 carries
+       the lane 1 one) and in one lane
+     - both wait
+     - lane 0 first, or the first in acceptance order: 10 edges, the other 11
+   * -
+     - the unlock of an arrival's only blocker taken on its own edge or on the next, with and
+       without W waiting on another pixel, on two lanes
+     - own edge: 11 edges without W, waits with W. Next edge: without W 10 or 11 edges after the
+       unlock (10 measured), with W waits
+     - own edge: 11 edges with and without W. Next edge: as in the first stepping
+   * -
+     - 600 random presentations with sparse covers on six quads
+     - model checks only
+     - model checks, and at least 16 grants pass a waiting fragment of their quad
+   * - ``eco_wait_queue_full`` seed 14 (ECO-1)
+     - a lane's 64 wait-queue entries in use, A on a free pixel of word 7 and B on the idle word 9,
+       then one entry freed by an unlock on word 5, in two lanes
+     - A and B wait with no free entry. A then takes the entry behind word 7's fragment, and B
+       goes once word 7's lock is unlocked
+     - A and B wait with no free entry, then both are granted on the one entry freed
+   * - ``eco_no_credit`` seed 15 (ECO-2)
+     - engine 2 without a credit, 32 of the bank's grants queued at its stalled port. W waits on
+       pixel 0 of word 2 behind L, then A for engine 2 and C for engine 1 arrive on free pixels
+     - C waits. A waits after the credits return, and goes after W once L is unlocked
+     - C: 10 edges. A as in the first stepping
+   * - ``eco_last_entry`` seed 16 (ECO-2, ECO-5)
+     - lane 0 and lane 1 arrivals on one edge, lane 1's past W1 behind L1, with one or two lock
+       entries left in every bank, and with one or two credits of engine 3 left in two banks
+     - X0 (lane 0) is granted, 10 edges after its transfer for an entry. X1 waits, also once
+       entries or credits are freed, and goes after W1
+     - with one left as in the first stepping. With two left X1 is granted on arrival, 11 edges
+       after its transfer for an entry
+   * - ``eco_latency_behind_head`` seed 17 (ECO-3)
+     - L on pixel a, W on a, A and B on pixel b, with W before A and with W between A and B, on a
+       lane of every bank. With W before A, A is unlocked 100 cycles after B arrives, longer than
+       an arrival takes to reach its lane
+     - W before A: A waits behind W and B behind A, and B is granted within 11 cycles of A's
+       unlock. W between: A 10 edges, B waits 300 cycles after A's unlock and goes after W
+     - A 10 edges in both orders, B waits 300 cycles after A's unlock and goes after W
+   * - ``eco_empty_cover`` seed 18 (ECO-4)
+     - an empty cover past W with the lock table full, then as ``eco_no_credit`` with empty covers
+     - the empty covers wait, also once entries or credits are freed, and go after W
+     - with the table full or without a credit as in the first stepping, with both free 10 edges
+
+Results, from ``make tb-steppings`` on the frozen RTL and on the patch of commit ``8c51dfe``
+(3.7 minutes with four threads, builds included). Sign-off's bench check on the frozen RTL passes
+its 16 items with these bench sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first stepping
+     - next stepping
+     - grants past a waiting fragment of their quad, next stepping
+   * - ``workload`` seeds 1 and 2
+     - PASS, 21,303 cycles each
+     - PASS, 21,303 cycles each, ``quads_per_cycle`` 2.000
+     - 0 and 0
+   * - ``chains`` seed 3
+     - PASS, 17,189
+     - PASS, 17,011
+     - 56
+   * - ``stalls`` seed 4
+     - PASS, 9,955
+     - PASS, 10,329
+     - 22
+   * - ``tablefull`` seed 5
+     - PASS, 27,179
+     - PASS, 26,891
+     - 288
+   * - ``stale`` seed 6
+     - PASS, 6,517
+     - PASS, 6,517
+     - 0
+   * - ``axi`` seed 7
+     - PASS, 36,305
+     - PASS, 36,307
+     - 3
+   * - ``resets`` seed 8
+     - PASS, 7,441
+     - PASS, 7,937
+     - 93
+   * - ``resets_cross`` seed 9
+     - PASS, 7,281
+     - PASS, 7,281
+     - 0
+   * - ``directed`` seed 10
+     - PASS, 19,049
+     - PASS, 19,099
+     - 28
+   * - ``random`` seeds 11 and 12
+     - PASS, 8,251 and 3,881
+     - PASS, 8,787 and 5,467
+     - 26 and 39
+   * - ``arrival_grant`` seed 13
+     - PASS, 11,507
+     - PASS, 9,953
+     - 117
+   * - ``eco_wait_queue_full`` seed 14
+     - PASS, 3,329
+     - PASS, 2,913
+     - 2
+   * - ``eco_no_credit`` seed 15
+     - PASS, 1,409
+     - PASS, 1,303
+     - 2
+   * - ``eco_last_entry`` seed 16
+     - PASS, 6,361
+     - PASS, 5,467
+     - 6
+   * - ``eco_latency_behind_head`` seed 17
+     - PASS, 3,995
+     - PASS, 4,151
+     - 4
+   * - ``eco_empty_cover`` seed 18
+     - PASS, 2,605
+     - PASS, 2,499
+     - 2
+
+The first stepping's cycle counts of the twelve sign-off runs are those of the Runs table, so the
+stepping plusarg leaves the frozen RTL's runs as they were. Beyond ``TB_RUNS`` we ran ``random``
+seeds 21 to 44 and ``chains``, ``stalls``, ``resets``, ``tablefull``, ``directed`` and
+``arrival_grant`` seeds 45 to 48 on both steppings, 48 runs each, all PASS, with 3,758 grants
+past a waiting fragment of their quad in the next stepping.
+
+Each check of these runs was seen to fail on a broken copy of the next stepping's RTL or with the
+wrong stepping named (``make tb-broken``, seeds as in ``TB_RUNS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - runs
+     - result
+   * - ``eco_credit``
+     - an arrival's grant needs no credit for its engine
+     - ``eco_no_credit``
+     - fails: A, wrongly granted without a credit, is presented 34 cycles into its wait once engine
+       2's queue drains
+   * - ``eco_list_write``
+     - a grant on arrival past a list writes the count word as a grant of the head
+     - ``arrival_grant``
+     - fails: count word of quad 0x06, nonempty 0, expected 1
+   * - ``eco_wait_entry``
+     - an arrival is taken from the intake FIFO without a free wait-queue entry
+     - ``eco_wait_queue_full``
+     - fails: A granted 7 cycles into its wait with no free entry
+   * - ``eco_refused_head``
+     - an arrival to a nonempty list becomes its head, and one that is not granted is marked
+     - ``arrival_grant``, ``eco_no_credit``, ``eco_last_entry``, ``eco_latency_behind_head``
+       seeds 17 and 18, ``eco_empty_cover``
+     - all fail: list bits [40:28] 0x1000 before and 0x1001 after a grant on arrival. A grant of a
+       tag that no waiting fragment carries. W1 not granted after L1's unlock. B granted past W
+       with its pixel pending when its arrival was examined (the model's rule of the next
+       stepping). B granted 11 cycles after A's unlock. W not granted after L's unlock
+   * - ``eco_all_zero``
+     - the all-zero condition left out of the examine past a list
+     - ``arrival_grant``
+     - fails: a grant ahead of an older fragment on pixel 0, in the sparse-cover part
+   * - ``eco_grant_late``
+     - lane 0's new grant never loads the grant register directly, as the bank's mutant 93
+     - ``arrival_grant``
+     - fails: arrival to an empty list on bank 0 lane 0 presented 11 edges after its transfer,
+       expected 10
+   * - ``stepping_0_as_1``
+     - the frozen RTL run with ``+stepping=1``
+     - the six runs of the next stepping
+     - all fail: the fragment expected to be granted on arrival is not (A or C or X1), and in
+       ``eco_wait_queue_full`` A is not granted once an entry is freed
+   * - ``stepping_1_as_0``
+     - the next stepping's RTL run with ``+stepping=0``
+     - the six runs of the next stepping, and ``random`` seed 11
+     - all fail on the model's first-stepping quad order: a grant ahead of an older fragment of
+       its quad that is blocked on a pixel
+
+Checks that these variants do not reach on their own:
+
+- The first stepping's waits in the directed runs, and the waits of X1 and E once entries are
+  freed (``eco_last_entry``, ``eco_empty_cover``). With ``stepping_1_as_0`` the model's quad order
+  fails first, and with ``eco_refused_head`` the fragment ahead is lost first. They use the same
+  wait check that fails in ``eco_credit``, ``eco_wait_entry`` and ``eco_refused_head``.
+- The range of 10 to 11 edges from an unlock taken one edge after the arrival (``arrival_grant``).
+  The same figure is checked exactly by ``directed``'s latency probe, which the bank's mutant 93
+  fails.
 
 Retry turns
 -----------

@@ -15,15 +15,21 @@ CI_TIMES ?= $(BUILD)/ci-times
 ci_timed = start=$$(date +%s); $(2); status=$$?; \
 	mkdir -p $(dir $(CI_TIMES)); echo "$(1) $$start $$(date +%s) $$status" >> $(CI_TIMES); exit $$status
 
-.PHONY: check ci-signoff ci-partition-bank ci-partition-tag ci-views ci-top ci-top-check ci-top-early ci-floorplan
+.PHONY: check ci-signoff ci-bench ci-partition-bank ci-partition-tag ci-views ci-top ci-top-check ci-top-early ci-floorplan
 
-check: ci-signoff ci-partition-bank ci-partition-tag ci-top-check ci-top-early ci-floorplan
+check: ci-signoff ci-bench ci-partition-bank ci-partition-tag ci-top-check ci-top-early ci-floorplan
 	@echo "check: every step passed"
 
 ci-signoff: $(addprefix ci-signoff-,$(CI_LEVELS))
 
 ci-signoff-%:
 	@$(call ci_timed,signoff-$*,signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$*-ci -j $(CI_SIGNOFF_CORES))
+
+# TESTBENCH ON BOTH STEPPINGS
+# Sign-off's bench check sees the frozen RTL and twelve runs only. This step runs every run of the
+# bench on both steppings, one build after the other on THREADS cores, in about four minutes.
+ci-bench:
+	@$(call ci_timed,bench-steppings,$(MAKE) -j1 -k --no-print-directory tb-steppings)
 
 # PARTITIONS
 # Each partition through global placement, one flow stage at a time, since the flow's rules for

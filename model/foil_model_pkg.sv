@@ -8,6 +8,8 @@ package foil_model_pkg;
   localparam int QUAD_MARGIN = 3;
   localparam int UNLOCK_BACKLOG = 8;
   localparam int ARRIVAL_WINDOW = 30;    // edges before an unlock in which an arrival may still reach its bank     // edges another engine's unlock may stay ahead in the crossbar        // edges from a grant decision to the engine port, lower bound
+  localparam int UNLOCK_TO_OPERATION = 4; // edges from an unlock transfer to its lane operation, lower bound
+  localparam int OPERATION_TO_GRANT = 5;  // edges from a lane operation to the grant it decides at the port, lower bound
 
   // FRAGMENT STATES
   localparam int ST_WAIT = 1;            // accepted, not yet granted
@@ -21,6 +23,7 @@ package foil_model_pkg;
   class foil_model;
 
     int n_lock;
+    int stepping;                        // 0 first stepping, 1 next stepping
     int n_frags;
     int n_out;                           // accepted, not yet unlocked
     int n_wait;                          // accepted, not yet granted
@@ -42,6 +45,7 @@ package foil_model_pkg;
     int f_pred[MAX_FRAGS][4];            // last pending fragment on each covered pixel at acceptance
     bit f_conflict_hi[MAX_FRAGS];
     int f_entered_by[MAX_FRAGS];         // edge by which the fragment surely sits in its count word
+    int f_quad_ahead[MAX_FRAGS];         // fragments of its quad not yet granted at acceptance
 
     // ORDER QUEUES
     int pix_q[1024][$];                  // pending fragments of each pixel, acceptance order
@@ -60,6 +64,7 @@ package foil_model_pkg;
     int stale;
     int stale_cycle;                     // edge of the last unlock judged stale
     int seq_errors;
+    int past_list;                       // grants shown ahead of an older, blocked fragment of their quad
     int eng_grants[4];
     int eng_unlocks[4];
     bit err_seq0;
@@ -84,9 +89,11 @@ package foil_model_pkg;
     int lat_worst_any[4];
     int lat_limit;
 
-    function new();
+    function new(int stepping_of_design = 0);
       n_lock = 64;
+      stepping = stepping_of_design;
       n_frags = 0;
+      past_list = 0;
       lat_limit = 11;
       for (int t = 0; t < 4096; t++) tag_owner[t] = -1;
       for (int b = 0; b < 4; b++) begin
@@ -217,6 +224,7 @@ package foil_model_pkg;
       // With room in the lane, an arrival reaches its count word well within ENTRY_BOUND edges.
       f_entered_by[id] = (lane_waiting[lane_index(quad)] < LANE_BACKLOG - 16) ? cycle + ENTRY_BOUND : 1 << 30;
       f_conflict_hi[id] = 0;
+      f_quad_ahead[id] = quad_q[quad].size();
       for (int p = 0; p < 4; p++) begin
         int pix;
         pix = quad * 4 + p;
@@ -240,6 +248,32 @@ package foil_model_pkg;
     function string describe(int id);
       return $sformatf("fragment %0d (tag 0x%03h, quad 0x%02h, cover 0x%0h, seq 0x%06h, port %0d, accepted at edge %0d)",
                        id, f_tag[id], f_quad[id], f_cover[id], f_seq[id], f_port[id], f_accept[id]);
+    endfunction
+
+    // GRANT ON ARRIVAL
+    // An arrival to an idle lane is examined at once when no earlier fragment is pending on a covered
+    // pixel after the unlocks of its own edge, and in the first stepping only when no earlier fragment
+    // of its quad waits. It is then granted if a lock entry and a credit for its engine are free.
+    function bit examined_on_arrival(int id);
+      for (int p = 0; p < 4; p++)
+        if (f_cover[id][p] && f_pred[id][p] >= 0) return 0;
+      return stepping == 1 || f_quad_ahead[id] == 0;
+    endfunction
+
+    // Whether the lane operation of an arrival granted at the given edge can have found every
+    // covered count at zero. That operation comes by f_entered_by, and OPERATION_TO_GRANT edges
+    // before the grant at the latest. It sees an unlock UNLOCK_TO_OPERATION edges after its
+    // transfer at the earliest.
+    function bit clear_at_examine(int id, int cycle);
+      int operation_by;
+      operation_by = cycle - OPERATION_TO_GRANT;
+      if (f_entered_by[id] < operation_by) operation_by = f_entered_by[id];
+      for (int p = 0; p < 4; p++) begin
+        int pred;
+        pred = f_pred[id][p];
+        if (f_cover[id][p] && pred >= 0 && (f_unlock[pred] < 0 || f_unlock[pred] + UNLOCK_TO_OPERATION > operation_by)) return 0;
+      end
+      return 1;
     endfunction
 
     // ELIGIBILITY
@@ -360,25 +394,35 @@ package foil_model_pkg;
       end
       // One list per quad: every older fragment of the quad was decided first. Grants of one quad can
       // still show at the engine ports in any order, so an older fragment not yet shown must at least
-      // have been free of pixel blockers for a few edges.
+      // have been free of pixel blockers for a few edges. The next stepping grants an arrival with all
+      // covered counts at zero past its quad's list, so there the rule is waived for a fragment whose
+      // pixels can have been clear when its arrival was examined.
       begin
         int index;
+        bit passed;
         index = -1;
+        passed = 0;
         for (int i = 0; i < quad_q[quad].size(); i++)
           if (quad_q[quad][i] == id) begin
             index = i;
             break;
           end
-        for (int i = 0; i < index; i++) begin
+        for (int i = 0; i < index && !passed; i++) begin
           int older;
           older = quad_q[quad][i];
           for (int p = 0; p < 4; p++) begin
             if (f_cover[older][p] && (pix_q[quad * 4 + p][0] != older || last_unlock_pix[quad * 4 + p] > cycle - QUAD_MARGIN)) begin
+              if (stepping == 1 && clear_at_examine(id, cycle)) begin
+                passed = 1;
+                break;
+              end
               error = $sformatf("grant of %s ahead of older %s of its quad, blocked on pixel %0d", describe(id), describe(older), p);
+              if (stepping == 1) error = {error, ", with a covered pixel of the later one pending when its arrival was examined"};
               return 0;
             end
           end
         end
+        if (passed) past_list++;
         quad_q[quad].delete(index);
       end
 

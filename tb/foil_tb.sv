@@ -27,6 +27,7 @@ module foil_tb;
   localparam int UNLOCK_WAIT = 16;       // cycles an unlock may wait at its port, any traffic
   localparam int UNLOCK_CONTENTION = 8;  // cycles an engine may wait behind other engines' unlocks
   localparam int PIPELINE_EDGES = 10;    // unlock transfer to the next grant at its port, uncontended
+  localparam int ARRIVAL_EDGES = 10;     // rasterizer transfer to a grant on arrival at its port, uncontended
 
   // GENERATOR MODES
   localparam int GEN_NONE = 0;
@@ -139,6 +140,7 @@ module foil_tb;
   // RUN STATE
   string test_name;
   int seed;
+  int stepping;                          // 0 the frozen RTL, 1 the next stepping
   int cyc;                               // core edges so far
   int axi_cyc;                           // clk_axi edges so far
   int max_cycles;
@@ -986,7 +988,7 @@ module foil_tb;
     n_lock = data[7:0];
     if (n_lock < 48 || n_lock > 96) fail($sformatf("CONFIG.N_LOCK %0d outside 48 to 96", n_lock));
     if (data[15:8] != 4) fail($sformatf("CONFIG banks %0d, expected 4", data[15:8]));
-    if (data[23:16] != 0) fail($sformatf("CONFIG stepping %0d, expected 0", data[23:16]));
+    if (data[23:16] != 0) fail($sformatf("CONFIG bits [23:16] = 0x%02h", data[23:16]));
     if (data[31:24] != 0) fail($sformatf("CONFIG bits [31:24] = 0x%02h", data[31:24]));
     model.n_lock = n_lock;
   endtask
@@ -1169,10 +1171,14 @@ module foil_tb;
     finished = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    // No register tells the steppings apart, so the plusarg names the design under test.
+    if (!$value$plusargs("stepping=%d", stepping)) stepping = 0;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = 1 << 30;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = 1 << 30;
     void'($urandom(seed));
-    model = new();
+    // The model waives its quad-order check in stepping 1 for a grant whose pixels were clear when
+    // its arrival was examined, because that stepping grants such an arrival past its quad's list.
+    model = new(stepping);
     max_cycles = 60000;
     rst_core_n = 0;
     rst_axi_n = 0;
@@ -1243,7 +1249,8 @@ module foil_tb;
     g_prev_xfer = 0;
     g_prev_data = '0;
     engines_default();
-    $display("foil_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("foil_tb: test %s seed %0d stepping %0d period %0.3f ns", test_name, seed, stepping, period_ns);
+    if (stepping != 0 && stepping != 1) fail($sformatf("stepping %0d: only 0 and 1 exist", stepping));
 
     // power-on reset, both domains
     #(period_ns * 20.3);
@@ -1266,6 +1273,12 @@ module foil_tb;
       "random": test_random();
       "murphi": test_murphi();
       "turns": test_turns();
+      "arrival_grant": test_arrival_grant();
+      "eco_wait_queue_full": test_eco_wait_queue_full();
+      "eco_no_credit": test_eco_no_credit();
+      "eco_last_entry": test_eco_last_entry();
+      "eco_latency_behind_head": test_eco_latency_behind_head();
+      "eco_empty_cover": test_eco_empty_cover();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1273,6 +1286,7 @@ module foil_tb;
     $display("FIGURE cycles %0d", cyc);
     $display("accepted %0d fragments, %0d grants, longest unlock wait at a port %0d cycles", accepted_total, grants_seen,
              unl_wait_worst);
+    $display("grants shown ahead of an older blocked fragment of their quad: %0d", model.past_list);
     finished = 1;
     $display("BENCH PASS");
     $finish;

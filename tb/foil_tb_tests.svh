@@ -2327,3 +2327,597 @@
       check_counters("random");
     end
   endtask
+
+  // ----------------------------------------------------------------------
+  // STEPPINGS
+  // ----------------------------------------------------------------------
+
+  function automatic void hold_engines();
+    for (int e = 0; e < 4; e++) eng_hold[e] = 1;
+  endfunction
+
+  // A ?: of two string literals pads the shorter one with spaces in Verilator.
+  function automatic string text_of(input bit which, input string if_set, input string if_clear);
+    if (which) return if_set;
+    return if_clear;
+  endfunction
+
+  function automatic bit in_list(input int value, input int list[$]);
+    foreach (list[i]) if (list[i] == value) return 1;
+    return 0;
+  endfunction
+
+  // A fragment sent alone that must not be granted: it waits on a pixel or in its quad's list.
+  task automatic send_waiting(input logic [47:0] data, input string what, output int id);
+    send_one(data, id);
+    wait_cycles(30);
+    if (model.f_state[id] != ST_WAIT) fail($sformatf("%s: %s granted", what, model.describe(id)));
+  endtask
+
+  task automatic expect_waiting(input int id, input int cycles, input string what);
+    int start;
+    start = cyc;
+    while (cyc - start < cycles) begin
+      if (model.f_state[id] != ST_WAIT)
+        fail($sformatf("%s: %s granted %0d cycles into a wait of %0d (stepping %0d)", what, model.describe(id), cyc - start, cycles,
+                       stepping));
+      @(tick);
+    end
+  endtask
+
+  // An arrival that finds a lock entry and a credit for its engine free. When the model has it
+  // examined at once, it must be presented exactly the given edges after its transfer, otherwise
+  // it must wait.
+  task automatic expect_arrival(input int id, input int edges, input string what);
+    int start;
+    start = cyc;
+    if (model.examined_on_arrival(id)) begin
+      int latency;
+      while (model.f_state[id] == ST_WAIT) begin
+        if (cyc - start > 60) fail($sformatf("%s: %s not granted on arrival (stepping %0d)", what, model.describe(id), stepping));
+        @(tick);
+      end
+      latency = model.f_present[id] - model.f_accept[id] + 1;
+      $display("[%0d] %s: granted on arrival, shown %0d edges after its transfer", cyc, what, latency);
+      if (latency != edges)
+        fail($sformatf("%s: grant on arrival shown %0d edges after its transfer, expected %0d", what, latency, edges));
+    end else begin
+      expect_waiting(id, 60, what);
+      $display("[%0d] %s: waits", cyc, what);
+    end
+  endtask
+
+  task automatic read_count_word(input int quad, output logic [63:0] word);
+    string msg;
+    dbg_read(0, foil_model::bank_of(quad), foil_model::lane_of(quad) * 32 + foil_model::waddr_of(quad), word);
+    msg = model.check_count_word(quad, word);
+    if (msg != "") fail(msg);
+  endtask
+
+  // Fragments on one pixel each of quads other than those listed, granted and held until the bank
+  // has the given number of lock entries free.
+  task automatic fill_lock_table_to(input int bank, input int keep[$], input int left_free, output int fill[$]);
+    int pixels[$];
+    int count;
+    int start;
+    for (int l = 0; l < 2; l++)
+      for (int w = 0; w < 32; w++)
+        if (!in_list(quad_of(bank, l, w), keep))
+          for (int p = 0; p < 4; p++) pixels.push_back(quad_of(bank, l, w) * 4 + p);
+    pixels.shuffle();
+    fill.delete();
+    count = n_lock - left_free - model.held_count[bank];
+    for (int i = 0; i < count; i++) begin
+      logic [47:0] data;
+      data = make_frag(pixels[i] / 4, 1 << (pixels[i] % 4), $urandom_range(3));
+      push_one(data);
+      wait_rast_idle(100);
+      fill.push_back(frag_of_tag(data));
+    end
+    start = cyc;
+    while (model.held_count[bank] < n_lock - left_free) begin
+      if (cyc - start > 500) fail($sformatf("bench: lock table of bank %0d not filled to %0d free entries", bank, left_free));
+      @(tick);
+    end
+    wait_cycles(20);
+  endtask
+
+  // Engine e stalled with grants of the bank queued at its port until only the given number of
+  // its credits is left, on quads other than those listed.
+  task automatic use_credits(input int bank, input int e, input int keep[$], input int left);
+    int quads[$];
+    for (int l = 0; l < 2; l++)
+      for (int w = 0; w < 32; w++)
+        if (!in_list(quad_of(bank, l, w), keep)) quads.push_back(quad_of(bank, l, w));
+    quads.shuffle();
+    eng_stall_until[e] = 1 << 30;
+    for (int i = 0; i < 32 - left; i++) push_one(make_frag(quads[i], 15, e));
+    wait_rast_idle(500);
+    wait_cycles(40);
+  endtask
+
+  // An arrival on an idle quad: granted on arrival in both steppings.
+  task automatic arrival_alone(input int bank, input int lane);
+    int a;
+    send_one(make_frag(quad_of(bank, lane, $urandom_range(31)), $urandom_range(15), $urandom_range(3)), a);
+    expect_arrival(a, ARRIVAL_EDGES, $sformatf("arrival to an empty list, bank %0d lane %0d", bank, lane));
+    wait_drain(500, "arrival to an empty list");
+  endtask
+
+  // L holds pixel pa of a quad, W waits on it, and A arrives alone on pixel pb. The next stepping
+  // grants A on arrival and leaves head, tail and bit 40 of the count word as W left them. The first
+  // stepping appends A at the tail, where it waits until L's unlock lets W go.
+  task automatic arrival_past_list(input int bank, input int lane);
+    int quad;
+    int pa;
+    int pb;
+    int l;
+    int w;
+    int a;
+    string what;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    what = $sformatf("arrival past a list, bank %0d lane %0d", bank, lane);
+    quad = quad_of(bank, lane, $urandom_range(31));
+    pa = $urandom_range(3);
+    pb = (pa + 1 + $urandom_range(2)) % 4;
+    hold_engines();
+    send_one(make_frag(quad, 1 << pa, $urandom_range(3)), l);
+    wait_state(l, ST_GRANT, 200, what);
+    send_waiting(make_frag(quad, 1 << pa, $urandom_range(3)), what, w);
+    read_count_word(quad, old_word);
+    send_one(make_frag(quad, 1 << pb, $urandom_range(3)), a);
+    expect_arrival(a, ARRIVAL_EDGES, what);
+    read_count_word(quad, new_word);
+    if (stepping == 1) begin
+      if (new_word[40:28] != old_word[40:28])
+        fail($sformatf("%s: list bits [40:28] 0x%04h before and 0x%04h after a grant on arrival", what, old_word[40:28], new_word[40:28]));
+      check_lock_entry(bank, handle_of(a) >> 3 & 7'h7F);
+    end else begin
+      if (new_word[33:28] != old_word[33:28] || new_word[39:34] == old_word[39:34])
+        fail($sformatf("%s: head %0d tail %0d before, head %0d tail %0d after an append", what, old_word[33:28], old_word[39:34],
+                       new_word[33:28], new_word[39:34]));
+    end
+    release_all();
+    wait_drain(1000, what);
+    read_count_word(quad, new_word);
+  endtask
+
+  // Two arrivals of one bank on one edge, each past a list with a waiting fragment, on engines that
+  // are not blocked. In two lanes the lane 0 fragment goes first although port 0 carries the lane 1
+  // one. In one lane the first in acceptance order goes first. The other is shown one edge later.
+  task automatic arrival_pair(input int bank, input bit same_lane);
+    int quads[2];
+    int l[2];
+    int w[2];
+    int a[2];
+    logic [47:0] data[2];
+    string what;
+    what = $sformatf("arrivals on one edge in %s, bank %0d", text_of(same_lane, "one lane", "two lanes"), bank);
+    quads[0] = quad_of(bank, same_lane ? 0 : 1, 4);
+    quads[1] = quad_of(bank, 0, same_lane ? 21 : 4);
+    hold_engines();
+    for (int i = 0; i < 2; i++) begin
+      send_one(make_frag(quads[i], 1, i), l[i]);
+      wait_state(l[i], ST_GRANT, 200, what);
+      send_waiting(make_frag(quads[i], 1, i), what, w[i]);
+    end
+    data[0] = make_frag(quads[0], 6, 2);
+    data[1] = make_frag(quads[1], 6, 3);
+    push_pair(1, data[0], 1, data[1]);
+    wait_rast_idle(100);
+    for (int i = 0; i < 2; i++) a[i] = frag_of_tag(data[i]);
+    if (model.f_accept[a[0]] != model.f_accept[a[1]]) fail({what, ": not accepted on one edge"});
+    expect_arrival(a[same_lane ? 0 : 1], ARRIVAL_EDGES, {what, ", first"});
+    expect_arrival(a[same_lane ? 1 : 0], ARRIVAL_EDGES + 1, {what, ", second"});
+    release_all();
+    wait_drain(1000, what);
+  endtask
+
+  // L1 holds pixel 1 of a quad and is A's only blocker. Its unlock is taken offset edges after A's
+  // transfer. On A's own edge it takes effect first, so A is granted on arrival one edge later than
+  // alone, where the list allows it. On the next edge A does not see it, waits, and is granted by
+  // that unlock when it heads its quad's list. With listed set, W waits on pixel 0 behind L0 ahead
+  // of A, so A is granted on arrival only in the next stepping, and otherwise waits behind W.
+  task automatic arrival_beside_unlock(input int bank, input int lane, input int offset, input bit listed);
+    int quad;
+    int l0;
+    int l1;
+    int w;
+    int a;
+    int t;
+    logic [47:0] data;
+    string what;
+    what = $sformatf("arrival with its blocker's unlock %0d edges later%s, bank %0d lane %0d", offset,
+                     text_of(listed, " past a list", ""), bank, lane);
+    quad = quad_of(bank, lane, $urandom_range(31));
+    hold_engines();
+    send_one(make_frag(quad, 1, 0), l0);
+    wait_state(l0, ST_GRANT, 200, what);
+    send_one(make_frag(quad, 2, 1), l1);
+    wait_state(l1, ST_GRANT, 200, what);
+    if (listed) send_waiting(make_frag(quad, 1, 2), what, w);
+    wait_cycles(20);
+    t = cyc + 12;
+    void'(release_frag(l1, t + offset));
+    while (cyc < t - 2) @(tick);
+    data = make_frag(quad, 2, 3);
+    push_one(data);
+    wait_rast_idle(100);
+    a = frag_of_tag(data);
+    if (model.f_accept[a] != t) fail($sformatf("%s: arrival taken at edge %0d, wanted %0d", what, model.f_accept[a], t));
+    if (offset == 0) begin
+      expect_arrival(a, ARRIVAL_EDGES + 1, what);
+    end else if (!listed) begin
+      int latency;
+      wait_state(a, ST_GRANT, 100, what);
+      latency = model.f_present[a] - model.f_unlock[l1] + 1;
+      $display("[%0d] %s: shown %0d edges after the unlock", cyc, what, latency);
+      if (latency < PIPELINE_EDGES || latency > PIPELINE_EDGES + 1)
+        fail($sformatf("%s: shown %0d edges after the unlock, outside %0d to %0d", what, latency, PIPELINE_EDGES, PIPELINE_EDGES + 1));
+    end else begin
+      expect_waiting(a, 100, what);
+      $display("[%0d] %s: waits behind W", cyc, what);
+    end
+    release_all();
+    wait_drain(1000, what);
+  endtask
+
+  task automatic test_arrival_grant();
+    int bank;
+    max_cycles = 40000;
+    progress_exempt = 1;
+    bank = seed % 4;
+    engines_default();
+    for (int b = 0; b < 4; b++)
+      for (int lane = 0; lane < 2; lane++) begin
+        arrival_alone(b, lane);
+        arrival_past_list(b, lane);
+      end
+    for (int b = 0; b < 4; b++) begin
+      arrival_pair(b, 0);
+      arrival_pair(b, 1);
+    end
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = 0; offset < 2; offset++)
+        for (int listed = 0; listed < 2; listed++) arrival_beside_unlock((bank + lane) % 4, lane, offset, listed);
+
+    // few quads and sparse covers, so that grants pass waiting fragments of their quads in numbers
+    gen_quads.delete();
+    for (int i = 0; i < 6; i++) gen_quads.push_back($urandom_range(255));
+    engines_random(0, 30, 90);
+    gen_random_setup(600, 80, 30, 30, 10, 0);
+    run_generator(10000, "sparse covers on few quads");
+    engines_default();
+
+    progress_exempt = 0;
+    $display("grants past a waiting fragment of their quad: %0d", model.past_list);
+    if (stepping == 1 && model.past_list < 16) fail($sformatf("only %0d grants past a waiting fragment of their quad", model.past_list));
+    check_counters("arrival_grant");
+  endtask
+
+  // ECO-1. A lane's 64 wait-queue entries hold 63 fragments on pixel 0 of word 5 behind L5 and one on
+  // pixel 0 of word 7 behind L7. A on pixel 1 of word 7 and B on the idle word 9 meet the all-zero
+  // condition but wait in the intake FIFO, since an arrival needs a free entry. L5's unlock grants
+  // one fragment of word 5 and frees its entry. The next stepping takes A into it and grants A on
+  // arrival, which frees it again for B. The first stepping appends A there, and B waits until L7's
+  // unlock lets word 7's list go.
+  task automatic wait_queue_full(input int bank, input int lane);
+    int quads[3];
+    int l5;
+    int l7;
+    int chain[$];
+    int w7;
+    int a;
+    int b;
+    int t;
+    logic [47:0] data;
+    string what;
+    what = $sformatf("full wait queue, bank %0d lane %0d", bank, lane);
+    quads[0] = quad_of(bank, lane, 5);
+    quads[1] = quad_of(bank, lane, 7);
+    quads[2] = quad_of(bank, lane, 9);
+    engines_random(1, 5, 100);
+    hold_engines();
+    send_one(make_frag(quads[0], 1, 0), l5);
+    send_one(make_frag(quads[1], 1, 1), l7);
+    wait_state(l5, ST_GRANT, 200, what);
+    wait_state(l7, ST_GRANT, 200, what);
+    for (int i = 0; i < 63; i++) push_one(make_frag(quads[0], 1, i % 4));
+    data = make_frag(quads[1], 1, 2);
+    push_one(data);
+    wait_rast_idle(2000);
+    wait_cycles(30);
+    for (int i = model.n_frags - 64; i < model.n_frags - 1; i++) chain.push_back(i);
+    w7 = frag_of_tag(data);
+    if (model.n_wait != 64) fail($sformatf("%s: %0d fragments waiting, expected 64", what, model.n_wait));
+    check_count_word(quads[0]);
+
+    data = make_frag(quads[1], 2, 3);
+    push_one(data);
+    wait_rast_idle(100);
+    a = frag_of_tag(data);
+    data = make_frag(quads[2], 15, 3);
+    push_one(data);
+    wait_rast_idle(100);
+    b = frag_of_tag(data);
+    expect_waiting(a, 300, {what, ": A with no free entry"});
+    if (model.f_state[b] != ST_WAIT) fail({what, ": B granted with no free entry"});
+
+    t = cyc + 2;
+    void'(release_frag(l5, t));
+    wait_state(chain[0], ST_GRANT, 100, {what, ": first fragment of word 5"});
+    if (stepping == 1) begin
+      wait_state(a, ST_GRANT, 100, {what, ": A once an entry was freed"});
+      wait_state(b, ST_GRANT, 100, {what, ": B once A's entry was freed"});
+      if (model.f_state[w7] != ST_WAIT) fail({what, ": word 7's fragment granted beside L7"});
+    end else begin
+      expect_waiting(a, 200, {what, ": A behind word 7's fragment"});
+      if (model.f_state[b] != ST_WAIT) fail({what, ": B granted with no free entry"});
+      t = cyc + 2;
+      void'(release_frag(l7, t));
+      wait_state(w7, ST_GRANT, 100, {what, ": word 7's fragment"});
+      wait_state(a, ST_GRANT, 100, {what, ": A after word 7's fragment"});
+      wait_state(b, ST_GRANT, 100, {what, ": B once A's entry was freed"});
+    end
+    $display("[%0d] %s: word 5's first fragment shown at edge %0d, A at %0d, B at %0d (stepping %0d)", cyc, what,
+             model.f_present[chain[0]], model.f_present[a], model.f_present[b], stepping);
+    release_all();
+    wait_drain(3000, what);
+    check_count_word(quads[0]);
+    engines_default();
+  endtask
+
+  task automatic test_eco_wait_queue_full();
+    max_cycles = 30000;
+    progress_exempt = 1;
+    wait_queue_full(seed % 4, 0);
+    wait_queue_full((seed + 1) % 4, 1);
+    progress_exempt = 0;
+    check_counters("eco_wait_queue_full");
+  endtask
+
+  // ECO-2 and ECO-4. Engine 2 has no credit in the bank, since 32 of the bank's grants wait at its
+  // stalled port. Word 2 holds W on pixel 0 behind L. A for engine 2 is refused and appended in both
+  // steppings, without a mark, so it is still waiting when the credits return and goes only after
+  // W. C for engine 1 shows the steppings apart: granted on arrival in the next, waiting behind W
+  // in the first.
+  task automatic listed_without_credit(input int bank, input int lane, input int a_cover, input int c_cover, input string what);
+    int quad;
+    int l;
+    int w;
+    int a;
+    int c;
+    int t;
+    quad = quad_of(bank, lane, 2);
+    engines_random(1, 5, 100);
+    use_credits(bank, 2, '{quad}, 0);
+    eng_hold[0] = 1;
+    send_one(make_frag(quad, 1, 0), l);
+    wait_state(l, ST_GRANT, 200, what);
+    eng_hold[0] = 0;
+    send_waiting(make_frag(quad, 1, 3), what, w);
+    // Engine 2's port is stalled, so a wrong grant of A shows only once its queue drains.
+    send_one(make_frag(quad, a_cover, 2), a);
+    wait_cycles(60);
+    send_one(make_frag(quad, c_cover, 1), c);
+    expect_arrival(c, ARRIVAL_EDGES, {what, ": C with a credit"});
+    eng_stall_until[2] = 0;
+    expect_waiting(a, 300, {what, ": A once the credits returned"});
+    t = cyc + 2;
+    void'(release_frag(l, t));
+    wait_state(w, ST_GRANT, 100, {what, ": W"});
+    wait_state(a, ST_GRANT, 100, {what, ": A after W"});
+    $display("[%0d] %s: L unlocked at edge %0d, W shown at %0d, A at %0d, C at %0d", cyc, what, model.f_unlock[l], model.f_present[w],
+             model.f_present[a], model.f_present[c]);
+    wait_drain(3000, what);
+    engines_default();
+  endtask
+
+  task automatic test_eco_no_credit();
+    max_cycles = 30000;
+    progress_exempt = 1;
+    for (int lane = 0; lane < 2; lane++)
+      listed_without_credit((seed + lane) % 4, lane, 2, 8, $sformatf("no credit, bank %0d lane %0d", (seed + lane) % 4, lane));
+    progress_exempt = 0;
+    check_counters("eco_no_credit");
+  endtask
+
+  // ECO-2 and ECO-5. Lane 0 takes the last free lock entry or the last credit of engine 3 in the
+  // cycle in which lane 1 examines X1, an arrival on pixel 1 of a quad whose list holds W1 behind L1.
+  // X1 is appended without a mark, so it is not retried when entries or credits free up and goes
+  // only after W1. With one more entry or credit it is granted on arrival in the next stepping, one
+  // edge after lane 0's grant.
+  task automatic last_resource(input int bank, input bit by_credit, input int left);
+    int q0;
+    int q1;
+    int l1;
+    int w1;
+    int x0;
+    int x1;
+    int fill[$];
+    logic [47:0] d0;
+    logic [47:0] d1;
+    string what;
+    what = $sformatf("last %s with %0d left, bank %0d", text_of(by_credit, "credit", "entry"), left, bank);
+    q0 = quad_of(bank, 0, $urandom_range(31));
+    q1 = quad_of(bank, 1, $urandom_range(31));
+    engines_random(1, 5, 100);
+    hold_engines();
+    send_one(make_frag(q1, 1, 0), l1);
+    wait_state(l1, ST_GRANT, 200, what);
+    send_waiting(make_frag(q1, 1, 1), what, w1);
+    if (by_credit) begin
+      for (int e = 0; e < 4; e++) eng_hold[e] = 0;
+      eng_hold[0] = 1;
+      use_credits(bank, 3, '{q0, q1}, left);
+    end else begin
+      fill_lock_table_to(bank, '{q0, q1}, left, fill);
+    end
+    d0 = make_frag(q0, 15, by_credit ? 3 : 2);
+    d1 = make_frag(q1, 2, 3);
+    push_pair(1, d0, 1, d1);
+    wait_rast_idle(100);
+    x0 = frag_of_tag(d0);
+    x1 = frag_of_tag(d1);
+    if (model.f_accept[x0] != model.f_accept[x1]) fail({what, ": not accepted on one edge"});
+
+    if (by_credit) begin
+      // Engine 3 is stalled, so its grants are judged once it takes them again.
+      wait_cycles(60);
+      eng_stall_until[3] = 0;
+      wait_state(x0, ST_GRANT, 200, {what, ": X0"});
+      if (left == 1 || !model.examined_on_arrival(x1)) begin
+        expect_waiting(x1, 300, {what, ": X1 once the credits returned"});
+      end else begin
+        wait_state(x1, ST_GRANT, 200, {what, ": X1 granted on arrival"});
+        if (model.f_state[w1] != ST_WAIT) fail({what, ": W1 granted beside L1"});
+      end
+    end else begin
+      expect_arrival(x0, ARRIVAL_EDGES, {what, ": X0"});
+      if (left == 1) begin
+        expect_waiting(x1, 60, {what, ": X1 behind lane 0's grant"});
+        void'(release_frag(fill[0], cyc + 2));
+        void'(release_frag(fill[1], cyc + 3));
+        expect_waiting(x1, 300, {what, ": X1 once entries were freed"});
+      end else begin
+        expect_arrival(x1, ARRIVAL_EDGES + 1, {what, ": X1"});
+      end
+    end
+    if (model.f_state[x1] == ST_WAIT) begin
+      void'(release_frag(l1, cyc + 2));
+      wait_state(w1, ST_GRANT, 100, {what, ": W1"});
+      wait_state(x1, ST_GRANT, 100, {what, ": X1 after W1"});
+    end
+    $display("[%0d] %s: L1 unlocked at edge %0d, W1 shown at %0d, X0 at %0d, X1 at %0d (stepping %0d)", cyc, what, model.f_unlock[l1],
+             model.f_present[w1], model.f_present[x0], model.f_present[x1], stepping);
+    release_all();
+    wait_drain(3000, what);
+    engines_default();
+  endtask
+
+  task automatic test_eco_last_entry();
+    max_cycles = 40000;
+    progress_exempt = 1;
+    for (int b = 0; b < 4; b++) begin
+      last_resource(b, 0, 1);
+      last_resource(b, 0, 2);
+    end
+    for (int i = 0; i < 2; i++) begin
+      last_resource((seed + i) % 4, 1, 1);
+      last_resource((seed + i) % 4, 1, 2);
+    end
+    progress_exempt = 0;
+    check_counters("eco_last_entry");
+  endtask
+
+  // ECO-3. On one quad L holds pixel pa, W waits on it, A on pixel pb is granted and B on pb waits
+  // behind W. A's unlock examines the head W, which still overlaps L, so B is not granted while L
+  // stays, although nothing competes: the Latency rule covers only the first waiting fragment of a
+  // quad. B goes once L's unlock lets W go. With w_first W arrives before A, which the next stepping
+  // grants on arrival past W. Otherwise W arrives between A and B, the first stepping's form.
+  task automatic behind_head(input int bank, input int lane, input bit w_first);
+    int quad;
+    int pa;
+    int pb;
+    int l;
+    int w;
+    int a;
+    int b;
+    int t;
+    string what;
+    what = $sformatf("behind the head, W %s A, bank %0d lane %0d", text_of(w_first, "before", "after"), bank, lane);
+    quad = quad_of(bank, lane, 3);
+    pa = $urandom_range(3);
+    pb = (pa + 1 + $urandom_range(2)) % 4;
+    engines_default();
+    hold_engines();
+    send_one(make_frag(quad, 1 << pa, 0), l);
+    wait_state(l, ST_GRANT, 200, what);
+    if (w_first) send_waiting(make_frag(quad, 1 << pa, 1), what, w);
+    send_one(make_frag(quad, 1 << pb, 2), a);
+    expect_arrival(a, ARRIVAL_EDGES, {what, ": A"});
+    if (!w_first) send_waiting(make_frag(quad, 1 << pa, 1), what, w);
+    send_waiting(make_frag(quad, 1 << pb, 3), what, b);
+
+    if (model.f_state[a] != ST_WAIT) begin
+      // With W first, A is unlocked only after B has waited longer than an arrival takes to reach
+      // its lane, so that a grant of B at A's unlock cannot pass for a grant on arrival.
+      if (w_first) wait_cycles(100);
+      void'(release_frag(a, cyc + 2));
+      expect_waiting(b, 300, {what, ": B after A's unlock"});
+      t = cyc + 2;
+      void'(release_frag(l, t));
+      wait_state(w, ST_GRANT, 100, {what, ": W"});
+      wait_state(b, ST_GRANT, 100, {what, ": B after W"});
+      $display("[%0d] %s: A unlocked at edge %0d, L at %0d, B shown at %0d", cyc, what, model.f_unlock[a], model.f_unlock[l],
+               model.f_present[b]);
+    end else begin
+      // A waits behind W, and B behind A on pixel pb.
+      expect_waiting(a, 200, {what, ": A behind W"});
+      void'(release_frag(l, cyc + 2));
+      wait_state(w, ST_GRANT, 100, {what, ": W"});
+      wait_state(a, ST_GRANT, 100, {what, ": A after W"});
+      expect_waiting(b, 100, {what, ": B behind A"});
+      void'(release_frag(a, cyc + 2));
+      wait_state(b, ST_GRANT, 100, {what, ": B after A"});
+      $display("[%0d] %s: B shown %0d edges after A's unlock", cyc, what, model.f_present[b] - model.f_unlock[a] + 1);
+      if (model.f_present[b] - model.f_unlock[a] + 1 > PIPELINE_EDGES + 1)
+        fail($sformatf("%s: B, first waiting fragment of its quad, shown %0d edges after A's unlock", what,
+                       model.f_present[b] - model.f_unlock[a] + 1));
+    end
+    release_all();
+    wait_drain(1000, what);
+  endtask
+
+  task automatic test_eco_latency_behind_head();
+    max_cycles = 30000;
+    progress_exempt = 1;
+    for (int i = 0; i < 8; i++) behind_head((seed + i / 2) % 4, ((seed + i / 2) % 4) % 2, (seed + i) % 2);
+    progress_exempt = 0;
+    check_counters("eco_latency_behind_head");
+  endtask
+
+  // ECO-4. An empty cover always meets the all-zero condition, and is granted on arrival past a list
+  // only when a lock entry and a credit for its engine are free. Without a credit or with the lock
+  // table full it is appended, and it goes after the fragment ahead of it.
+  task automatic empty_cover_full_table(input int bank, input int lane);
+    int quad;
+    int l;
+    int w;
+    int e;
+    int fill[$];
+    string what;
+    what = $sformatf("empty cover with the lock table full, bank %0d lane %0d", bank, lane);
+    quad = quad_of(bank, lane, 2);
+    engines_random(1, 5, 100);
+    hold_engines();
+    send_one(make_frag(quad, 1, 0), l);
+    wait_state(l, ST_GRANT, 200, what);
+    send_waiting(make_frag(quad, 1, 1), what, w);
+    fill_lock_table_to(bank, '{quad}, 0, fill);
+    send_waiting(make_frag(quad, 0, 2), what, e);
+    void'(release_frag(fill[0], cyc + 2));
+    void'(release_frag(fill[1], cyc + 3));
+    expect_waiting(e, 300, {what, ": E once entries were freed"});
+    void'(release_frag(l, cyc + 2));
+    wait_state(w, ST_GRANT, 100, {what, ": W"});
+    wait_state(e, ST_GRANT, 100, {what, ": E after W"});
+    $display("[%0d] %s: W shown at edge %0d, E at %0d", cyc, what, model.f_present[w], model.f_present[e]);
+    release_all();
+    wait_drain(3000, what);
+    engines_default();
+  endtask
+
+  task automatic test_eco_empty_cover();
+    max_cycles = 30000;
+    progress_exempt = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      int bank;
+      bank = (seed + lane) % 4;
+      empty_cover_full_table((bank + 2) % 4, lane);
+      listed_without_credit(bank, lane, 0, 0, $sformatf("empty covers, bank %0d lane %0d", bank, lane));
+    end
+    progress_exempt = 0;
+    check_counters("eco_empty_cover");
+  endtask
