@@ -7,7 +7,7 @@
 # three times (bench, coverage, mutants), and every build waits on one long compile of the
 # bench's main process: a run needs 12 cores for the three to start together.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LEVELS := foil foil_bank foil_tag
+CI_LEVELS := foil foil_bank foil_tag foil_bank_eco
 CI_SIGNOFF_CORES ?= 12
 
 # Each step adds its name, start, end and exit status to CI_TIMES.
@@ -22,13 +22,16 @@ check: ci-signoff ci-bench ci-partition-bank ci-partition-tag ci-top-check ci-to
 
 ci-signoff: $(addprefix ci-signoff-,$(CI_LEVELS))
 
+# The ECO revision's bank reads the patched copy of the RTL.
+ci-signoff-foil_bank_eco: eco-rtl
+
 ci-signoff-%:
 	@$(call ci_timed,signoff-$*,signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$*-ci -j $(CI_SIGNOFF_CORES))
 
 # TESTBENCH ON BOTH STEPPINGS
 # Sign-off's bench check sees the frozen RTL and twelve runs only. This step runs every run of the
 # bench on both steppings, one build after the other on THREADS cores, in about four minutes.
-ci-bench:
+ci-bench: eco-rtl
 	@$(call ci_timed,bench-steppings,$(MAKE) -j1 -k --no-print-directory tb-steppings)
 
 # PARTITIONS
