@@ -73,3 +73,8 @@ mutants-bank-5,2026-12-25,foil_bank,90ad3ab,sign-off (mutants only),,,,,,,,"sign
 mutants-tag-5,2026-12-25,foil_tag,90ad3ab,sign-off (mutants only),,,,,,,,"signoff --only mutants on foil_tag with the new bench checks: all 29 of 30, control 18 of 20; survivors: entry 7 of a grant input FIFO (argued equivalent) and two event counter bits reached only after 2^21 events"
 clean-signoff-1,2026-12-25,all,1d9fe47,make signoff from a clean checkout (not finished),,,,,,,,"make -j2 signoff THREADS=8 in a fresh clone with an empty build/, started 00:58: foil_tag rebuilt from RTL to GDS and SIGNOFF PASS (28 checks, setup +33.7 ps, hold +7.5 ps, 32.18 mW, the figures of tag-signoff-3); four-state and the tag's scan shift pass; foil_bank was in detailed routing after two hours when the session ended, so the bank, the top and their checks did not run"
 ci-fresh-5,2026-12-25,all,90ad3ab,CI (make check in a fresh clone),,,,,,,,"HOME empty, CI=true bash .ci/run: every step passed in 1990 s, on a machine that the clean make signoff also loaded"
+eco-gates-1,2026-12-25,foil_bank,8a89c05,gate patch (list bit cleared at its loads),,,,,,,,"127 cells; scripts/eco_gates simulation equal to the ECO synthesis in 768 one-hot states; zero-wire arrival 1298.8 ps against 937.6 ps for the base layout, since the covered-count zero test lands at the front of the examine logic"
+bank-eco-4,2026-12-25,foil_bank,8a89c05,6_eco_place (stopped),-290.0,,8.2,,,,,"cofactor grants, 141 cells; slack estimated at placement; stopped for the patch below"
+eco-equiv-1,2026-12-25,foil_bank,8a89c05,equiv on the placed patch,,,,,,,,"signoff --only equiv,frozen: 138 registers and 30 macro pins differ, all for operation-kind codes that are not one-hot; frozen 5 of 5"
+eco-equiv-2,2026-12-25,foil_bank,8c51dfe,equiv on the placed patch,,,,,,,,after the patch was restated as a cofactor: every register and macro pin proved but parity_q (undecided); frozen 5 of 5; 136 cells; zero-wire arrival 1048.1 ps
+bank-eco-7,2026-12-25,foil_bank,8c51dfe,5_2 detailed route (stopped),-313.4,,4.5,,3879,,,"slack estimated at placement; detailed route 2365, 1793 and 4136 violations over three iterations (M1 and M2 spacing stay), stopped in the fourth"

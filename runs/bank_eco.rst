@@ -1,0 +1,127 @@
+ECO revision of the bank
+========================
+
+The ECO starts from the base revision's final bank (``repair/6_final.odb`` of bank-signoff-3)
+and carries the grant on arrival into it as a gate patch. ``make bank-eco`` runs three steps:
+
+- ``bank-eco-synth`` synthesizes the next stepping's RTL (eco/ applied to a copy) with the
+  base flow, as the reference for the patch and for sign-off's equivalence.
+- ``bank-eco-gates`` runs scripts/eco_gates on the base layout's netlist. It finds the nets that
+  the patch attaches to by simulation (register names are common to both netlists), writes the
+  patch as Tcl, and checks the patched netlist against the ECO synthesis at every register, macro
+  pin and output over 2048 random states, half of them with free operation-kind codes.
+- ``bank-eco`` (flow/foil_bank/eco.tcl) applies the patch, places the new gates with every other
+  cell locked, routes the changed nets incrementally, extracts, and swaps threshold voltages on
+  failing paths, which keeps footprints and wires.
+
+Patch
+-----
+
+The base grant logic is left in place. Its cofactor for an arrival to an empty list (list bit 0,
+arrival bit 1) is copied from the routed netlist and mapped again by ABC, which leaves a few
+gates, and a multiplexer on the direct condition (arrival and covered counts zero) picks it.
+The count-word logic gets a grant that a direct arrival leaves off, the tail field's arrival
+select takes the direct grant, and the parity tree's tail leaves move to its early side. Lane 1's
+grant logic takes the new grant0 and head engine of lane 0. The engine-credit logic shares seven
+pieces of lane 1's grant logic, each of which takes its cofactor the same way.
+
+::
+
+    cofactor grant0: 15 gates of the base cone, 4 cells after mapping
+    cofactor grant1: 36 gates of the base cone, 10 cells after mapping
+    engine credits: 7 pieces of lane 1 logic taken from cofactors
+    136 cells added, 200 pins reconnected
+    5217 endpoints compared with the ECO netlist over 2048 random states: 0 differ
+
+Two earlier forms were dropped on their timing, judged by an unplaced, zero-wire analysis of the
+patched netlist against the base layout's (worst endpoint, count store write data):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - cells added
+     - zero-wire arrival ps
+   * - base layout
+     - 0
+     - 937.6
+   * - list bit cleared for a direct arrival at its loads
+     - 127
+     - 1298.8
+   * - cofactor grants, four cases for grant1
+     - 122
+     - (engine credits wrong)
+   * - cofactor grants, two cases, early tail select
+     - 136
+     - 1048.1
+
+The first form put the covered-count zero test (938 ps in the base layout, 327 ps after the list
+bit) at the front of the examine logic. A fresh synthesis of the next stepping is 62 ps slower
+than the base synthesis on the same measure (955.8 against 893.8 ps), so the change costs the
+count loop time whatever its form.
+
+The patch first left registers unequal for operation-kind codes that are not one-hot. Synthesis
+codes the kind one-hot, and sign-off's equivalence takes register values as free, so the RTL
+patch now states the direct arrival as a cofactor of the base examine logic. It is equal to the
+former patch in every reachable state; the bank unit test passes on it (``make eco-unit``).
+
+Equivalence
+-----------
+
+``signoff run`` with ``--only equiv,frozen`` on the placed patch proves every register and
+macro pin but one::
+
+    error registers: 1 of 4316 registers' next states are undecided: parity_q
+
+parity_q is the count-store parity check of both lanes: two 42-input XOR trees, which the ECO's
+synthesis groups differently from the base layout. The patch leaves that logic alone, and
+``make eco-count`` checks that parity_q's fan-in is the base layout's gate for gate. A synthesis
+with the area script left parity_q and two write-data bits undecided. The row stands in
+signoff/pending.
+
+Placement and routing (bank-eco-7)
+----------------------------------
+
+``make bank-eco THREADS=6`` on the patch of ``8c51dfe``: the 136 gates went into the gaps
+of the locked layout (check_placement clean, no existing cell moved), and 12 buffers and
+inverters that the patch left without loads went. The flow's own estimate at placement, with
+every net estimated from placement, read::
+
+    worst slack max -313.4
+    worst slack min 4.5
+
+Detailed routing of the 116 nets that lost their wires did not converge and was stopped after
+four iterations of about 24 minutes each, on a machine shared with two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - M1 spacing
+     - M2 spacing
+   * - 0
+     - 2365
+     - 695
+     - 1061
+   * - 1
+     - 1793
+     - 693
+     - 1050
+   * - 2
+     - 4136
+     - 1388
+     - 2111
+   * - 3 (70%)
+     - 3879
+     -
+     -
+
+The M1 and M2 spacing violations stay from one iteration to the next, so they are not open
+wires; the router cannot mend them. Each iteration sweeps the whole bank. The base route began
+at 11,985 and fell to 39 at the fourth iteration (bank-r4-route). The cause was not found in this
+run. Metal spacing on M1, which the flow does not route, points at shapes next to the new gates
+or at the cells' own pins, not at the new wires.
+
+Not run on the ECO: extraction, the threshold-voltage swap, the GDS, its views, its sign-off,
+the top's GDS merge and sign-off, flat timing, the scan shift simulation and the hand-off.

@@ -18,8 +18,9 @@ supply mesh and the wiring are left out.
 
 **Status: the base revision is signed off at every level (SIGNOFF PASS: foil_bank in
 bank-signoff-3, foil_tag in tag-signoff-3, foil in foil-signoff-4), and every own check passes
-on those layouts. The next stepping (ECO revision) is specified, modelled and written as a
-patch, but not yet implemented on the database.** The figures below come from commit `5bb5413`
+on those layouts. The next stepping (ECO revision) is specified, modelled, tested on both
+steppings and carried into the routed bank as a proved gate patch, but its routing did not
+converge, so it is not signed off and release 1.0 is not declared.** The figures below come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
 gives each run's commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at
 `2e6938b`. A `make signoff` from a clean checkout has not yet completed: one was started on
@@ -32,15 +33,15 @@ were signed off from builds made stage by stage.
 | target | limit | base revision | run | ECO revision |
 |---|---|---|---|---|
 | cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not built |
-| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | no flop added; about 58 cells a bank estimated |
-| cells added / moved per bank by the ECO | 150 / 300 | | | not built |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | no flop added; 136 cells added a bank |
+| cells added / moved per bank by the ECO | 150 / 300 | | | 136 added, 0 moved, 12 removed at placement (bank-eco-7); routing not finished |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
-| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | not run |
+| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 on the RTL (bench, stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
-| arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 5 edges at the bank ports in the bank unit test (`make eco-unit`); not yet run on the top bench |
+| arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | not run |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | not run |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3 | not built |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3 | estimated at placement: setup -313.4 ps, hold +4.5 ps (bank-eco-7); not routed |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4 | not built |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5 | not run |
@@ -72,6 +73,10 @@ hand-off) are estimates.
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
+- The bench on both steppings: every run, with a directed run of the grant on arrival (10 edges
+  from transfer to grant) and one for each review finding ECO-1 to ECO-5, passes on both, and
+  each new check fails on a broken stepping-1 copy or the swapped stepping (doc/test_plan.rst,
+  Steppings).
 - Retry fairness: the turn-taking rule is checked in every lane of every bank, behind a full
   table and behind the credit limit (`tablefull`); the lane before its fix fails both
   (`tb/broken.sh retry_turn retry_turn_credit`).
@@ -79,20 +84,30 @@ hand-off) are estimates.
 ## What is open
 
 - A `make signoff` from a clean checkout to SIGNOFF PASS at every level, with its wall time.
-- The ECO revision: the patch (eco/foil_bank_grant_on_arrival.patch), its specification, the
-  Murphi model and the review are in; the database ECO, its sign-off configurations, the bench
-  on both steppings and the ECO's hand-off are not. The patch still writes the fragment's tag to
-  a wait-queue entry that it frees a cycle after the grant, and needs an engine credit, where the
-  requirement names neither (design review, ECO-1 and ECO-2).
+- The ECO revision's layout (runs/bank_eco.rst). `make bank-eco` derives a 136-cell gate patch
+  from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank without
+  moving a cell, and routes it incrementally. Sign-off's equivalence proves the placed patch
+  equal to the next stepping at every register and macro pin but parity_q, whose unchanged
+  XOR trees it leaves undecided (a `tool:` row in signoff/pending; `make eco-count` checks that
+  their gates are the base layout's). The detailed route did not converge: M1 and M2 spacing
+  violations stayed at about 700 and 1,050 through four iterations, and the cause is not found.
+  The count loop also loses time: the placement estimate reads -313.4 ps, and a fresh synthesis of
+  the next stepping is already 62 ps slower than the base's. Not yet run on the ECO: extraction,
+  the threshold-voltage swap, GDS, views, the sign-off runs of `signoff/foil_bank_eco.toml` and
+  `signoff/foil_eco.toml`, flat timing, scan shift and `make handoff-eco`. The make rules and
+  configurations for all of them are in place (mk/eco.mk, mk/signoff.mk).
+- The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
+  grant, and needs an engine credit, where the requirement names neither (design review, ECO-1
+  and ECO-2); the reading must be accepted before the ECO revision is handed over.
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds one `tool:` row: the netlist that sign-off writes for the bank's
+- signoff/pending holds two `tool:` rows. The netlist that sign-off writes for the bank's
   mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
-  as 0). Nothing fails on it, since the bench's engine choices allow for it; the RTL and the
-  mapped netlist are not affected.
-- Release 1.0 has not been declared.
+  as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
+  mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
+- Release 1.0 has not been declared: the ECO revision is not signed off.
 
 ## Building and testing
 
@@ -109,6 +124,9 @@ Debian for `make model`.
 | `make bank-gds`, `make tag-gds`, `make foil-final` | the levels to GDS, stage by stage |
 | `make bank-repair-gds` | the timing repair on the bank's routed database, and its GDS (the top takes none) |
 | `make eco-rtl`, `make eco-lint`, `make eco-unit` | the next stepping's patch applied to a copy of the RTL, its lint and the bank unit test on it |
+| `make tb-steppings` | every bench run on both steppings (also a CI step) |
+| `make bank-eco`, `make bank-eco-layout`, `make eco-count` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement and routing; GDS; cells added and moved |
+| `make handoff-eco` | the hand-off views of the ECO revision, after its top's sign-off run |
 | `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
 | `make foil-picture` | the floorplan picture above |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
