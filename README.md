@@ -101,6 +101,10 @@ hand-off) are estimates.
   and ECO-2); the reading must be accepted before the ECO revision is handed over.
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
+- On the next stepping's RTL (CI, ci-fresh-5) mutants reach 28 of 30 and 19 of 20. Survivor 29
+  (a lock-table pixel hit stuck at 0) and survivor 102 (the pending-engine word compare in
+  retry_eligible stuck at 1) have no better test yet; survivor 7 is the clock-gate case argued
+  in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
 - signoff/pending holds two `tool:` rows. The netlist that sign-off writes for the bank's
@@ -144,22 +148,24 @@ tag-layout foil-route`).
 CI runs the steps of `make check` side by side on 12 cores and prints each one's wall time
 (also kept in build/ci-times). The sign-off runs are the longest steps. Each builds the bench
 three times, and each build waits on one compile of the bench's main process, which Verilator
-emits as a single 13.8 MB function. Times in a fresh clone of `db27422`, on a machine that other
-jobs loaded to 13 to 19:
+emits as a single 13.8 MB function. Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
+machine that the top's sign-off run and an ECO routing trial loaded at the same time:
 
 | step | start, s | end, s | wall, s |
 |---|---|---|---|
-| signoff --only lock,design,bench,coverage,mutants, foil | 0 | 1267 | 1267 |
-| the same, foil_bank | 0 | 1178 | 1178 |
-| the same, foil_tag | 0 | 1037 | 1037 |
-| foil_bank synthesis, floorplan and global placement | 0 | 559 | 559 |
-| foil_tag synthesis, floorplan and global placement | 0 | 362 | 362 |
-| flow check, `--early` and views of each partition, side by side | 362, 559 | 406, 601 | 44, 42 |
-| foil synthesis, floorplan and placement | 600 | 1187 | 587 |
-| foil flow check | 1187 | 1300 | 113 |
-| foil `--early` | 1187 | 1221 | 34 |
-| floorplan check | 1187 | 1200 | 13 |
-| make check | 0 | 1300 | 1300 |
+| signoff --only lock,design,bench,coverage,mutants, foil | 1 | 3415 | 3414 |
+| the same, foil_bank | 1 | 3376 | 3375 |
+| the same, foil_tag | 1 | 3400 | 3399 |
+| the same, foil_bank_eco (the next stepping's RTL) | 1 | 3327 | 3326 |
+| every bench run on both steppings (`tb-steppings`) | 1 | 499 | 498 |
+| foil_bank synthesis, floorplan and global placement | 1 | 606 | 605 |
+| foil_tag synthesis, floorplan and global placement | 1 | 343 | 342 |
+| flow check, `--early` and views of each partition, side by side | 343, 606 | 401, 678 | 58, 72 |
+| foil synthesis, floorplan and placement | 672 | 1403 | 731 |
+| foil flow check, `--early` and the floorplan check | 1403 | 1560 | 157 |
+| make check | 1 | 3415 | 3415 |
 
+In the fresh clone of `db27422`, on a machine loaded only by one other run, make check took
+1300 s with one sign-off run fewer and no bench step.
 The same checks took 2906 s before the steps ran side by side, with 2 cores for each sign-off
 run.
