@@ -23,10 +23,11 @@ steppings and carried into the routed bank as a proved gate patch, but its routi
 converge, so it is not signed off and release 1.0 is not declared.** The figures below come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
 gives each run's commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at
-`2e6938b`. A `make signoff` from a clean checkout has not yet completed: one was started on
-`1d9fe47`: it rebuilt foil_tag from RTL to SIGNOFF PASS with the figures of tag-signoff-3, and
-was still routing the bank when the working session ended (clean-signoff-1). The bank and the top
-were signed off from builds made stage by stage.
+`2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst)
+rebuilt every level from RTL to GDS and gave SIGNOFF PASS at foil_tag and foil_bank with the
+figures of their signed-off runs, and every own check that it reached passed; the top's whole
+sign-off was still running (18 checks passed, slack among them) when the session had to land,
+and flat timing follows it.
 
 ## Targets and results
 
@@ -83,7 +84,8 @@ hand-off) are estimates.
 
 ## What is open
 
-- A `make signoff` from a clean checkout to SIGNOFF PASS at every level, with its wall time.
+- The last two steps of the clean-checkout `make signoff` (the top's whole sign-off and flat
+  timing) and its wall time; the partitions and the own checks before them passed.
 - The ECO revision's layout (runs/bank_eco.rst). `make bank-eco` derives a 136-cell gate patch
   from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank without
   moving a cell, and routes it incrementally. Sign-off's equivalence proves the placed patch
