@@ -22,7 +22,8 @@ on those layouts. The next stepping (ECO revision) is specified, modelled, teste
 steppings and carried into the routed bank as a proved gate patch, but its routing did not
 converge, so it is not signed off and release 1.0 is not declared.** The figures below come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
-gives each run's commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at
+gives each run's commit and runs/signoff.csv the recorded sign-off figures. The ECO column's
+figures come from `8c51dfe` (bank-eco-7, eco-equiv-2) and `4b7d4c5` (ci-fresh-5). RTL freeze is at
 `2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst)
 rebuilt every level from RTL to GDS and gave SIGNOFF PASS at foil_tag and foil_bank with the
 figures of their signed-off runs, and every own check that it reached passed; the top's whole
