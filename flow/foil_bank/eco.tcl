@@ -20,6 +20,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# It opens before the patch, so that every net that the patch, legalization and repair touch
+# gets new guides when it closes.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
 # GATE PATCH
 set ::eco_new {}
 set ::eco_nets {}
@@ -81,7 +91,6 @@ utl::info FLW 964 "ECO: [llength $::eco_new] cells added, $removed buffers and i
 # PLACEMENT OF THE NEW GATES
 # Each new gate starts at the centre of the cells that it connects, and legalization moves only
 # the new gates: every other cell is locked.
-remove_fillers
 foreach inst $::eco_new {
   set xs {}
   set ys {}
@@ -144,26 +153,100 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded -digits 1 \
   > $::env(REPORTS_DIR)/6_eco_place_paths.rpt
 
-# ROUTING
-# Every net on a new gate or on a reconnected pin loses its wires; the incremental global route
-# and the detailed router redo only those.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# SETUP REPAIR AT PLACEMENT
+# The patch puts its selects on the count loop, so new gates and the cells after them are sized
+# first, and buffers and clones go in only for what sizing leaves. Every cell that keeps its
+# footprint stays locked through legalization.
+proc ::foil_eco_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
 }
-global_route -start_incremental
+# the estimate read 8 ps above sign-off on the base layout
+set setup_margin 10
+# parity_q's fan-in stays gate for gate as in the base layout, since sign-off's equivalence
+# leaves that register undecided and the comparison of its cone stands in.
+set parity_cone {}
+set parity_nets {}
+set stack {}
+foreach inst [$block getInsts] {
+  if {[string match parity_q* [$inst getName]]} {
+    lappend stack [[$inst findITerm D] getNet]
+  }
+}
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend parity_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [regexp {^(SDF|DFF|ICG|fake)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    lappend parity_cone $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend stack [$input getNet] }
+    }
+  }
+}
+utl::info FLW 975 "ECO: [llength $parity_cone] cells and [llength $parity_nets] nets of parity_q's fan-in kept."
+# Repair reads the resized cells at their old places, so the estimate after legalization differs:
+# a second round mends what legalization lost.
+for {set round 1} {$round <= 3} {incr round} {
+  set sized [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set sized [$inst getName] [foil_eco_footprint [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0 -allow_setup_violations
+  }
+  foreach inst $locked {
+    if {[dict get $sized [$inst getName]] ne [foil_eco_footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  utl::info FLW 974 "ECO after repair round $round at placement:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+}
+foreach object [concat $parity_cone $parity_nets] {
+  $object setDoNotTouch 0
+}
+write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+
+# ROUTING
+# Every net on a new, resized or moved cell or on a reconnected pin loses its wires, and the
+# incremental global route and the detailed router redo only those.
 set touched 0
 foreach net [lsort -unique $::eco_nets] {
-  if {[$net getWire] ne "NULL"} {
+  if {![catch {$net getName}] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-  utl::warn FLW 966 "ECO: $name moved."
+  set now [list [foil_eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {[lreplace $was 0 0 [foil_eco_footprint [lindex $was 0]]] eq $now} continue
+    if {[lrange $was 1 3] ne [lrange $now 1 3]} {
+      utl::warn FLW 966 "ECO: $name moved."
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -181,7 +264,7 @@ set_thread_count $::env(NUM_CORES)
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set cleared {}
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} error]} {
     break
   }
   set pins {}
