@@ -10,9 +10,10 @@ and carries the grant on arrival into it as a gate patch. ``make bank-eco`` runs
   the patch attaches to by simulation (register names are common to both netlists), writes the
   patch as Tcl, and checks the patched netlist against the ECO synthesis at every register, macro
   pin and output over 2048 random states, half of them with free operation-kind codes.
-- ``bank-eco`` (flow/foil_bank/eco.tcl) applies the patch, places the new gates with every other
-  cell locked, routes the changed nets incrementally, extracts, and swaps threshold voltages on
-  failing paths, which keeps footprints and wires.
+- ``bank-eco`` (flow/foil_bank/eco.tcl) opens an incremental global route, applies the patch,
+  places the new gates with every other cell locked, repairs setup at placement, closes the
+  global route, routes, extracts, and swaps threshold voltages on failing paths, which keeps
+  footprints and wires.
 
 Patch
 -----
@@ -30,8 +31,13 @@ pieces of lane 1's grant logic, each of which takes its cofactor the same way.
     cofactor grant0: 15 gates of the base cone, 4 cells after mapping
     cofactor grant1: 36 gates of the base cone, 10 cells after mapping
     engine credits: 7 pieces of lane 1 logic taken from cofactors
-    136 cells added, 200 pins reconnected
+    12 inverters absorbed into XOR and XNOR gates
+    124 cells added, 200 pins reconnected
     5217 endpoints compared with the ECO netlist over 2048 random states: 0 differ
+
+The cofactors come back from ABC with inverters in front of XOR gates (six in each lane's parity
+leaves). An inverter whose loads are all XOR or XNOR inputs of new gates is dropped and each of
+those gates flips its polarity, which took the patch from 136 to 124 cells.
 
 Two earlier forms were dropped on their timing, judged by an unplaced, zero-wire analysis of the
 patched netlist against the base layout's (worst endpoint, count store write data):

@@ -2,7 +2,7 @@ make signoff from a clean checkout
 ==================================
 
 Run clean-signoff-2 is ``make -j2 signoff THREADS=8 SIGNOFF_CORES=4`` in a fresh clone of
-``379eec4`` with an empty ``build/``, started at 06:47. It builds every level of the base revision
+``379eec4`` with an empty ``build/``, started at 06:47 on 2026-12-25. It builds every level of the base revision
 from RTL to GDS, signs each off whole and runs the own checks. The clone lies outside the
 workspace, so sign-off's lock check had no lock folder to compare and reads N/A there; CI runs it
 in place. The ECO steps of make signoff were added after this commit and are not part of it.
@@ -25,17 +25,35 @@ in place. The ECO steps of make signoff were added after this commit and are not
    * - check_targets, check_floorplan
      - PASS, 78 floorplan items
    * - signoff/foil
-     - still running when the session had to land (5.5 h into the run): 18 checks passed,
-       slack (30 items), electrical, clocks, lvs, equiv and routing among them; drc, bench,
-       gatesim, coverage, mutants, rtl, power, ir and levels not finished
+     - SIGNOFF PASS, 29 checks, setup +31.8 ps, hold +1.1 ps, 194.11 mW (the figures of
+       foil-signoff-4)
    * - flat_timing
-     - not reached (it follows the top's sign-off)
+     - PASS, setup +2.7 ps at SS, hold +1.1 ps at FF, no slew or load over its limit (the
+       figures of flat-5)
 
 Both partitions came out of the clean build with the figures of their signed-off runs to the
 tenth of a picosecond, so the stage-by-stage builds that they were signed off from are the ones
 that make rebuilds.
 
-The top was built from RTL to GDS in 33 minutes of the run, and its whole sign-off, with drc
-as its longest check (77 minutes in foil-signoff-4), had not finished at 12:18. The clone and
-its build stay in /var/cache, so the next step is the top's sign-off and flat timing there
-(``make signoff-run-top signoff-flat-timing``), on the same build.
+The top was built from RTL to GDS in 33 minutes of the run. Its whole sign-off, with drc as its
+longest check, had not finished when the session ended, and that run died with it. The top's
+sign-off and flat timing were then run again on the same build in the clone, with the builds and
+the partitions' sign-off runs taken as done::
+
+    make -o signoff-run-bank -o signoff-run-tag -o signoff-build-top -o signoff-build-bank \
+        -o signoff-build-tag signoff-run-top signoff-flat-timing SIGNOFF_CORES=6 THREADS=8
+
+The summary of ``make signoff-summary`` on that build::
+
+    signoff/foil_bank          PASS     SIGNOFF PASS foil_bank: 28 passed; not applicable: lock, frozen, anten
+    signoff/foil_tag           PASS     SIGNOFF PASS foil_tag: 28 passed; not applicable: lock, frozen, antenn
+    signoff/foil               PASS     SIGNOFF PASS foil: 29 passed; not applicable: lock, frozen, antenna, r
+    flat_timing                PASS     flat_timing: PASS
+    make signoff: PASS at every level and in every own check
+
+Wall time, from the step logs' times: 3 h 55 min from the start to the bank's sign-off (10:42),
+and 1 h 14 min for the top's sign-off and flat timing (13:02 to 14:16), so 5 h 9 min in all on
+the machine's 15 cores, shared with other runs. The top's sign-off alone took 72 minutes.
+
+Every level and every own check came out of the clean build with the figures of the signed-off
+runs (bank-signoff-3, tag-signoff-3, foil-signoff-4, flat-5) to the tenth of a picosecond.

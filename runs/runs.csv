@@ -79,4 +79,4 @@ eco-equiv-1,2026-12-25,foil_bank,8a89c05,equiv on the placed patch,,,,,,,,"signo
 eco-equiv-2,2026-12-25,foil_bank,8c51dfe,equiv on the placed patch,,,,,,,,after the patch was restated as a cofactor: every register and macro pin proved but parity_q (undecided); frozen 5 of 5; 136 cells; zero-wire arrival 1048.1 ps
 bank-eco-7,2026-12-25,foil_bank,8c51dfe,5_2 detailed route (stopped),-313.4,,4.5,,3879,,,"slack estimated at placement; detailed route 2365, 1793 and 4136 violations over three iterations (M1 and M2 spacing stay), stopped in the fourth"
 ci-fresh-5,2026-12-25,all,4b7d4c5,make check in a fresh clone with an empty HOME,,,,,,,,".ci/run passed in 3415 s with the top sign-off run and an ECO routing trial on the machine; foil_bank_eco (stepping-1 RTL): bench 12/12, coverage 100% lines and branches, mutants 28/30 and 19/20 (survivors 7, 29 and 102)"
-clean-signoff-2,2026-12-25,all,379eec4,make signoff from a clean checkout (top sign-off not finished),,,,,,,,"make -j2 signoff THREADS=8 SIGNOFF_CORES=4 in a fresh clone with an empty build/, from 06:47: all three levels to GDS; foil_tag and foil_bank SIGNOFF PASS with the figures of tag-signoff-3 and bank-signoff-3; four-state, scan shift on all levels, check_targets and check_floorplan pass; the top sign-off had passed 18 checks including slack when the session landed"
+clean-signoff-2,2026-12-25,all,379eec4,make signoff from a clean checkout,31.8,0.0,1.1,0,0,927.6,,"make -j2 signoff THREADS=8 SIGNOFF_CORES=4 in a fresh clone with an empty build/, from 06:47: all three levels to GDS; SIGNOFF PASS at foil_tag, foil_bank and foil with the figures of tag-signoff-3, bank-signoff-3 and foil-signoff-4; four-state, scan shift on all levels, flat timing (+2.7 ps setup, +1.1 ps hold), check_targets and check_floorplan pass; the top sign-off and flat timing were run again on the same build after the session ended during the first (5 h 9 min in all)"

@@ -21,14 +21,16 @@ bank-signoff-3, foil_tag in tag-signoff-3, foil in foil-signoff-4), and every ow
 on those layouts. The next stepping (ECO revision) is specified, modelled, tested on both
 steppings and carried into the routed bank as a proved gate patch, but its routing did not
 converge, so it is not signed off and release 1.0 is not declared.** The figures below come from commit `5bb5413`
-(foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); runs/runs.csv
+(foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3), and the
+clean-checkout run clean-signoff-2 at `379eec4` gave each of them again; runs/runs.csv
 gives each run's commit and runs/signoff.csv the recorded sign-off figures. The ECO column's
 figures come from `8c51dfe` (bank-eco-7, eco-equiv-2) and `4b7d4c5` (ci-fresh-5). RTL freeze is at
 `2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst)
-rebuilt every level from RTL to GDS and gave SIGNOFF PASS at foil_tag and foil_bank with the
-figures of their signed-off runs, and every own check that it reached passed; the top's whole
-sign-off was still running (18 checks passed, slack among them) when the session had to land,
-and flat timing follows it.
+rebuilt every level from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with
+flat timing, the scan shift simulations, the four-state simulation, check_targets and
+check_floorplan passing, all with the figures of the signed-off runs. Its top sign-off and flat
+timing were run again on the same build after the first attempt died with a session; the
+whole took 5 h 9 min.
 
 ## Targets and results
 
@@ -43,10 +45,10 @@ and flat timing follows it.
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | not run |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | not run |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3 | estimated at placement: setup -313.4 ps, hold +4.5 ps (bank-eco-7); not routed |
-| foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3 | frozen |
-| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4 | not built |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5 | not run |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | estimated at placement: setup -313.4 ps, hold +4.5 ps (bank-eco-7); not routed |
+| foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2 | frozen |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | not built |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
@@ -71,6 +73,8 @@ hand-off) are estimates.
   with --record).
 - Own checks on the signed-off layouts: scan shift on every level, four-state, flat timing
   (flat-5, slack and cross-boundary slew), check_targets and check_floorplan.
+- A clean-checkout `make signoff` of the base revision (clean-signoff-2): every level to GDS and
+  SIGNOFF PASS, with every own check passing.
 - Hand-off views of the base revision (`make handoff-base`, listed in the integration notes).
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
@@ -85,8 +89,6 @@ hand-off) are estimates.
 
 ## What is open
 
-- The last two steps of the clean-checkout `make signoff` (the top's whole sign-off and flat
-  timing) and its wall time; the partitions and the own checks before them passed.
 - The ECO revision's layout (runs/bank_eco.rst). `make bank-eco` derives a 136-cell gate patch
   from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank without
   moving a cell, and routes it incrementally. Sign-off's equivalence proves the placed patch
