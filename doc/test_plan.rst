@@ -63,7 +63,8 @@ end in ``BENCH PASS`` within its watchdog.
 
 Two more tests are not sign-off runs. ``+test=murphi`` runs the Murphi models' counterexamples
 alone and ``+test=turns`` the retry turns alone (``+resource=entry`` or ``+resource=credit`` for
-one kind). The six runs of the next stepping (Steppings) are not sign-off runs either, since
+one kind). Of the six runs of the next stepping (Steppings), only ``arrival_grant`` and
+``eco_wait_queue_full`` are sign-off runs, in the next stepping's bank configuration, since
 sign-off takes twelve runs at most. ``make tb-broken`` builds each broken variant of the RTL into
 a copy and requires each of its runs to fail.
 
@@ -134,6 +135,13 @@ Every other check is the same in both steppings. The unlock-to-grant limit of 11
 only to the first waiting fragment of a quad (Kriens-FOIL interface, Engine ports, Latency), which
 is the fragment the model samples, so ECO-3 needs no change to it.
 
+One setup differs. The retry rotation case of ``tablefull`` lists empty-cover fragments behind
+locked quads, and the next stepping grants an empty cover on arrival past its list while a lock
+entry is free. With ``+stepping=1`` the case therefore fills the lock table before it sends them
+and frees the table again before the lockers are unlocked. It then checks that every fragment of
+the four lists is still waiting. Without this the lists held one fragment each in the next
+stepping, and the check passed whatever order the retries took.
+
 .. list-table:: Runs for the steppings
    :header-rows: 1
 
@@ -161,6 +169,13 @@ is the fragment the model samples, so ECO-3 needs no change to it.
      - 600 random presentations with sparse covers on six quads
      - model checks only
      - model checks, and at least 16 grants pass a waiting fragment of their quad
+   * -
+     - every lock entry but the last holds one pixel of its own quad, the lanes taking turns by
+       slot, and an arrival on that pixel of each of these quads finds its list empty, with one
+       entry and the credits free. Eight passes give every entry both lanes and every pixel
+     - every arrival waits until its lock is unlocked, and all 376 entry, lane and pixel cases are
+       reached
+     - as in the first stepping
    * - ``eco_wait_queue_full`` seed 14 (ECO-1)
      - a lane's 64 wait-queue entries in use, A on a free pixel of word 7 and B on the idle word 9,
        then one entry freed by an unlock on word 5, in two lanes
@@ -216,8 +231,8 @@ its 16 items with these bench sources:
      - 22
    * - ``tablefull`` seed 5
      - PASS, 27,179
-     - PASS, 26,891
-     - 288
+     - PASS, 28,625
+     - 0
    * - ``stale`` seed 6
      - PASS, 6,517
      - PASS, 6,517
@@ -243,8 +258,8 @@ its 16 items with these bench sources:
      - PASS, 8,787 and 5,467
      - 26 and 39
    * - ``arrival_grant`` seed 13
-     - PASS, 11,507
-     - PASS, 9,953
+     - PASS, 14,515
+     - PASS, 12,977
      - 117
    * - ``eco_wait_queue_full`` seed 14
      - PASS, 3,329
@@ -270,8 +285,9 @@ its 16 items with these bench sources:
 The first stepping's cycle counts of the twelve sign-off runs are those of the Runs table, so the
 stepping plusarg leaves the frozen RTL's runs as they were. Beyond ``TB_RUNS`` we ran ``random``
 seeds 21 to 44 and ``chains``, ``stalls``, ``resets``, ``tablefull``, ``directed`` and
-``arrival_grant`` seeds 45 to 48 on both steppings, 48 runs each, all PASS, with 3,758 grants
-past a waiting fragment of their quad in the next stepping.
+``arrival_grant`` seeds 45 to 48 on both steppings, 48 runs each, all PASS, with 2,606 grants
+past a waiting fragment of their quad in the next stepping. The retry rotation's empty covers no
+longer pass their lists there, which took 288 from each ``tablefull`` run.
 
 Each check of these runs was seen to fail on a broken copy of the next stepping's RTL or with the
 wrong stepping named (``make tb-broken``, seeds as in ``TB_RUNS``):
@@ -313,6 +329,17 @@ wrong stepping named (``make tb-broken``, seeds as in ``TB_RUNS``):
      - ``arrival_grant``
      - fails: arrival to an empty list on bank 0 lane 0 presented 11 edges after its transfer,
        expected 10
+   * - ``eco_pixel_hit``
+     - pixel 3 of lock entry 25 left out of lane 0's overlap mask, as the next stepping's mutant 29
+     - ``arrival_grant``
+     - fails: on bank 1 an arrival on pixel 3 of quad 0x38 granted while the lock in entry 25
+       holds that pixel
+   * - ``eco_retry_word``
+     - word 24 left out of the retry choice whenever a new head's engine is pending, in both
+       lanes, as the next stepping's mutant 102 in lane 1
+     - ``tablefull``
+     - fails: retry rotation on words 24, 25, 28 and 29 of bank 0 lane 1, lists end 27 cycles
+       apart
    * - ``stepping_0_as_1``
      - the frozen RTL run with ``+stepping=1``
      - the six runs of the next stepping
@@ -406,6 +433,22 @@ the draw is fixed by the text of each expression.
    * - ``foil`` 1 (all)
      - ``u_bank2.parity_q`` loaded in reset and held at 0 out of it
      - equivalent, see below
+   * - ``foil_bank_eco`` 7 (all)
+     - the clock gate of ``foil_bank`` 7
+     - equivalent, see ``foil_bank`` 7 below
+   * - ``foil_bank_eco`` 29 (all)
+     - pixel 3 of lock entry 25 left out of lane 0's overlap mask
+     - ``arrival_grant``, arrivals on held pixels: on bank 1 an arrival on pixel 3 of quad 0x38,
+       whose lane 0 lock holds entry 25, is granted beside that lock
+   * - ``foil_bank_eco`` 102 (control)
+     - as ``foil_bank`` 102, on the next stepping's RTL
+     - ``tablefull``, retry rotation with its lists built behind a full table: lists on words 24,
+       25, 28 and 29 of bank 0 lane 1 end 27 cycles apart. Before, the empty covers were granted
+       on arrival and the lists held one fragment each
+
+The ``foil_bank_eco`` rows are the survivors of the next stepping's bank. Its configuration runs
+the ten runs of the bank's own at the bench's default seed 1, and ``arrival_grant`` seed 13 and
+``eco_wait_queue_full`` seed 14, all with ``+stepping=1``.
 
 With these checks sign-off's mutant runs give:
 
@@ -428,6 +471,10 @@ With these checks sign-off's mutant runs give:
      - 29 (28 before)
      - 18 (18 before)
      - 17, equivalent, and 104 and 106, long counters
+   * - ``foil_bank_eco``
+     - 29 (28 before)
+     - 20 (19 before)
+     - 7, equivalent
 
 The checks that kill them:
 
@@ -441,7 +488,12 @@ The checks that kill them:
   than eight cycles goes after wakes, so each delay may exceed the reference by one cycle at most.
   The count word read is checked against the model.
 - Retry turns (``tablefull``), described above.
-- Retry rotation (``tablefull``), with the word sets above.
+- Retry rotation (``tablefull``), with the word sets above. In the next stepping its lists are
+  built behind a full table (Steppings).
+- Arrivals on held pixels (``arrival_grant``, the bank of ``seed % 4``). In eight passes every lock
+  entry but the last holds one pixel of its own quad, and an arrival on that pixel finds its list
+  empty while one entry is free. It must wait in both steppings, and the passes reach every entry
+  in both lanes on every pixel.
 - Queue drain (``tablefull``, inside the credit limit case of each engine). After the engine's
   stall, 128 grants of the four banks wait in its queue. A backlog drains at one grant per cycle
   (Kriens-FOIL specification, Tag partition), less a cycle for each of the eight grants still to be
@@ -464,7 +516,9 @@ The link is read in the second half of that cycle only through ``next_head``. Th
 arrival to a nonempty list (``link_write``), which is never examined, so ``grant`` is low and the
 count word takes the hold word, which does not use ``next_head``. ``engine_pending_head`` does
 load ``next_head``, but it is used only in a cycle after ``mark_later``, which is low in that
-cycle. No port can see the half cycle.
+cycle. No port can see the half cycle. In the next stepping (``foil_bank_eco`` 7) such an arrival
+can also be granted on arrival, and its count word then takes the hold word with the old tail,
+which does not use ``next_head`` either, while the mark is not written.
 
 ``foil_tag`` 17. Entry 7 is written with the channel's data in cycles without a push only while
 the write pointer is at 7, and such a write can only damage it while the FIFO holds eight entries.

@@ -6,7 +6,7 @@ threads=${THREADS:-4}
 eco_rtl=${ECO_RTL:-}
 variants=${*:-lock_late stale_compare retry gen forward retry_turn retry_turn_credit \
   eco_credit eco_list_write eco_wait_entry eco_refused_head eco_all_zero eco_grant_late \
-  stepping_0_as_1 stepping_1_as_0}
+  eco_pixel_hit eco_retry_word stepping_0_as_1 stepping_1_as_0}
 
 # VARIANTS: file, text as written, text broken in
 # The eco_ variants break the next stepping's copy of the RTL, and the stepping_ ones change no
@@ -39,6 +39,10 @@ edit_of() {
       echo "foil_bank_lane.v@wire       direct_examine  = arrive & cover_counts_zero;@wire       direct_examine  = arrive;" ;;
     eco_grant_late)
       echo "foil_bank.v@assign send0       = channel_ready & ~unsent_any & decided0;@assign send0       = 1'b0;" ;;
+    eco_pixel_hit)
+      echo "foil_lock_table.v@assign pixel_hit0[p][i] = hit0 & coverage[p];@assign pixel_hit0[p][i] = hit0 & coverage[p] & ~(i == 25 && p == 3);" ;;
+    eco_retry_word)
+      echo "foil_bank_lane.v@& ~(engine_pending & (engine_pending_word == WORD));@& ~(engine_pending & (engine_pending_word == WORD || q == 24));" ;;
     stepping_0_as_1 | stepping_1_as_0) ;;
     *)
       echo "unknown variant $1" >&2
@@ -74,7 +78,8 @@ runs_of() {
     retry_turn) echo "+test=turns +resource=entry +seed=1" ;;
     retry_turn_credit) echo "+test=turns +resource=credit +seed=1" ;;
     eco_credit) echo "+test=eco_no_credit +seed=15 +stepping=1" ;;
-    eco_list_write | eco_all_zero | eco_grant_late) echo "+test=arrival_grant +seed=13 +stepping=1" ;;
+    eco_list_write | eco_all_zero | eco_grant_late | eco_pixel_hit) echo "+test=arrival_grant +seed=13 +stepping=1" ;;
+    eco_retry_word) echo "+test=tablefull +seed=5 +stepping=1" ;;
     eco_wait_entry) echo "+test=eco_wait_queue_full +seed=14 +stepping=1" ;;
     eco_refused_head)
       echo "+test=arrival_grant +seed=13 +stepping=1"

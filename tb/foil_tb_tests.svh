@@ -1737,6 +1737,7 @@
     int lockers[4];
     int last[4];
     int ids[4][$];
+    int fill[$];
     int t;
     int spread;
     for (int e = 0; e < 4; e++) eng_hold[e] = 1;
@@ -1744,6 +1745,11 @@
       send_one(make_frag(quad_of(bank, lane, words[i]), 15, i), lockers[i]);
       wait_state(lockers[i], ST_GRANT, 200, "retry rotation: locker");
     end
+    // The next stepping grants an empty cover on arrival past its list while an entry is free, so
+    // there the lists are built behind a full table, which is emptied again before the lockers go.
+    if (stepping == 1)
+      fill_lock_table_to(bank, '{quad_of(bank, lane, words[0]), quad_of(bank, lane, words[1]), quad_of(bank, lane, words[2]),
+                                 quad_of(bank, lane, words[3])}, 0, fill);
     for (int e = 0; e < 4; e++) eng_hold[e] = 0;
     for (int i = 0; i < 4; i++) begin
       int id;
@@ -1757,6 +1763,19 @@
         ids[i].push_back(id);
       end
     wait_cycles(40);
+    if (stepping == 1) begin
+      int start;
+      foreach (fill[i]) void'(release_frag(fill[i], cyc + 2));
+      start = cyc;
+      while (model.held_count[bank] > 4) begin
+        if (cyc - start > 500) fail("retry rotation: table not emptied of its fillers");
+        @(tick);
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++)
+        foreach (ids[i][j])
+          if (model.f_state[ids[i][j]] != ST_WAIT) fail($sformatf("retry rotation: %s granted beside its locker", model.describe(ids[i][j])));
+    end
     t = cyc + 2;
     for (int i = 0; i < 4; i++) void'(release_frag(lockers[i], t));
     wait_drain(2000, "retry rotation");
@@ -2563,8 +2582,54 @@
     wait_drain(1000, what);
   endtask
 
+  // Every lock entry but the last holds one pixel of its own quad, the lanes taking turns by slot
+  // from lane_first. An arrival on that pixel of each of these quads finds its list empty and is
+  // examined at once in both steppings. One entry and the credits are free, so only the overlap
+  // with the held lock keeps it waiting. The pixel and lane_first of eight passes give every entry
+  // both lanes and every pixel, which the seen array records from the handles.
+  task automatic arrival_on_held_pixel(input int bank, input int pixel, input int lane_first, inout bit seen[128][2][4]);
+    int fill[$];
+    int ids[$];
+    string what;
+    what = $sformatf("arrivals on held pixel %0d, bank %0d", pixel, bank);
+    engines_default();
+    hold_engines();
+    for (int slot = 0; slot < n_lock - 1; slot++) begin
+      logic [47:0] data;
+      data = make_frag(quad_of(bank, (slot + lane_first) % 2, slot / 2), 1 << pixel, $urandom_range(3));
+      push_one(data);
+      wait_rast_idle(100);
+      fill.push_back(frag_of_tag(data));
+    end
+    foreach (fill[i]) wait_state(fill[i], ST_GRANT, 200, {what, ": lock"});
+    wait_cycles(20);
+    foreach (fill[i]) seen[handle_of(fill[i]) >> 3 & 7'h7F][foil_model::lane_of(model.f_quad[fill[i]])][pixel] = 1;
+
+    for (int i = 0; i < fill.size(); i += 2) begin
+      logic [47:0] d0;
+      logic [47:0] d1;
+      d0 = make_frag(model.f_quad[fill[i]], 1 << pixel, $urandom_range(3));
+      if (i + 1 < fill.size()) begin
+        d1 = make_frag(model.f_quad[fill[i + 1]], 1 << pixel, $urandom_range(3));
+        push_pair(1, d0, 1, d1);
+      end else begin
+        push_one(d0);
+      end
+      wait_rast_idle(100);
+      ids.push_back(frag_of_tag(d0));
+      if (i + 1 < fill.size()) ids.push_back(frag_of_tag(d1));
+    end
+    wait_cycles(60);
+    foreach (ids[i])
+      if (model.f_state[ids[i]] != ST_WAIT) fail($sformatf("%s: %s granted beside the lock on its pixel", what, model.describe(ids[i])));
+    release_all();
+    wait_drain(3000, what);
+  endtask
+
   task automatic test_arrival_grant();
     int bank;
+    bit seen[128][2][4];
+    int missed;
     max_cycles = 40000;
     progress_exempt = 1;
     bank = seed % 4;
@@ -2588,6 +2653,16 @@
     engines_random(0, 30, 90);
     gen_random_setup(600, 80, 30, 30, 10, 0);
     run_generator(10000, "sparse covers on few quads");
+    engines_default();
+
+    // an arrival blocked by the lock on its pixel alone, for every entry, lane and pixel
+    for (int pass = 0; pass < 8; pass++) arrival_on_held_pixel(bank, pass / 2, pass % 2, seen);
+    missed = 0;
+    for (int slot = 0; slot < n_lock - 1; slot++)
+      for (int lane = 0; lane < 2; lane++)
+        for (int p = 0; p < 4; p++) missed += !seen[slot][lane][p];
+    $display("arrivals on held pixels: %0d of %0d entry, lane and pixel cases", 8 * (n_lock - 1) - missed, 8 * (n_lock - 1));
+    if (missed != 0) fail($sformatf("bench: %0d entry, lane and pixel cases of the held-pixel arrivals not reached", missed));
     engines_default();
 
     progress_exempt = 0;

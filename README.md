@@ -106,10 +106,12 @@ hand-off) are estimates.
   and ECO-2); the reading must be accepted before the ECO revision is handed over.
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
-- On the next stepping's RTL (CI, ci-fresh-5) mutants reach 28 of 30 and 19 of 20. Survivor 29
-  (a lock-table pixel hit stuck at 0) and survivor 102 (the pending-engine word compare in
-  retry_eligible stuck at 1) have no better test yet; survivor 7 is the clock-gate case argued
-  in doc/test_plan.rst.
+- On the next stepping's RTL (CI, ci-fresh-5) mutants reached 28 of 30 and 19 of 20. Survivor 29
+  (a lock-table pixel hit stuck at 0) is now caught by the arrivals on held pixels in
+  `arrival_grant`, and survivor 102 (the pending-engine word compare in retry_eligible stuck at
+  1) by the retry rotation in `tablefull`, whose lists the next stepping now builds behind a full
+  table. Sign-off's mutant check then gives 29 of 30 and 20 of 20. Survivor 7 is the clock-gate
+  case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
 - signoff/pending holds two `tool:` rows. The netlist that sign-off writes for the bank's
