@@ -85,7 +85,104 @@ synthesis groups differently from the base layout. The patch leaves that logic a
 with the area script left parity_q and two write-data bits undecided. The row stands in
 signoff/pending.
 
-Placement and routing (bank-eco-7)
+Timing at placement
+-------------------
+
+The patch's selects sit on the count loop, and the first estimate put them at the front of its
+worst path, from lane 0's forward-hit register through both lanes' grant logic into lane 1's
+count-store write data. The new gates were all x1 cells in LVT, three of them driving 9 to 21
+loads (``6_eco_place_paths.rpt``)::
+
+    88.3 1047.0 v eco_0/Y (NOR2x1_ASAP7_75t_L)
+   147.8 1194.9 v eco_16/Y (AO22x1_ASAP7_75t_L)
+    89.2 1656.7 ^ eco_48/Y (AOI22x1_ASAP7_75t_L)
+        -313.4   slack (VIOLATED)
+
+The flow's placement estimate of the base layout reads +28.4 ps against sign-off's +19.9 ps, so
+it is a fair guide here. The stage now repairs setup at placement before any wire is drawn:
+sizing and threshold voltage first, then buffers and clones for what is left, with every cell
+that keeps its footprint locked through legalization. Repair reads a resized cell at its old
+place, so the first round read +13.1 ps and -77.7 ps after legalization; a second round of 17
+resized cells and 2 buffers mends that. parity_q's fan-in (93 cells, 184 nets) is marked
+don't-touch during repair, since the comparison of that cone stands in for sign-off's
+equivalence on parity_q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (bank-eco-11)
+     - setup ps
+     - hold ps
+     - cells added
+   * - patch placed
+     - -313.4
+     - +4.5
+     - 124
+   * - repair round 1, legalized
+     - -77.7
+     - +2.6
+     - 127
+   * - repair round 2, legalized
+     - +10.5
+     - +2.6
+     - 131
+
+Repair resized 848 cells (314 of them to a larger footprint, the rest to a faster
+threshold voltage) and moved 133 existing cells by legalization, within the limit of 300.
+
+Routing
+-------
+
+The first attempts (bank-eco-7 above, bank-eco-10) opened the incremental global route after
+the patch, so the new nets had no guides of their own, and the router began from the kept
+wires of every other net. With the global route opened before the patch, bank-eco-10 gave the
+changed nets guides, but the first iteration still ended at 7,098 violations, with the same 696
+M1 spacing violations as bank-eco-7. Those stand wherever old wires are kept, and the router
+cannot mend them, so the stage now removes the wires of every signal net once the incremental
+global route is closed, and routes the whole bank from its guides. bank-eco-11 then routed like
+the base (11,985, 2,143, 1,438, 39 and so on to 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 12,202
+     - 2,172
+     - 1,567
+     - 43
+     - 3
+     - 3
+     - 0
+
+The detailed route took 1 h 47 min on 10 threads (wire length 204,533 um against 201,878 in the
+base). From the stage's own extraction::
+
+    ECO after routing:
+    worst slack max -47.7
+    worst slack min 3.7
+    ECO Vt swap, pass 1: 97 cells, setup -54.2 ps
+    ...
+    ECO final:
+    worst slack max -35.9
+    worst slack min -1.8
+    ECO final: 11 slew, 0 capacitance violations
+
+The routed bank lost 58 ps against its placement estimate, where the base layout's estimate
+read 8 ps high. The threshold-voltage swap also took clock-tree buffers on the paths' clock
+side (the root's delay buffers became SLVT), which moved the clock's latency and cost hold; the
+tree is frozen, so the swap now leaves every cell on a clock net alone, and any cell with less
+than 10 ps of hold slack at its output. The next run (bank-eco-12) sizes at placement for 40 ps
+of margin and inserts buffers for 10.
+
+First routing attempt (bank-eco-7)
 ----------------------------------
 
 ``make bank-eco THREADS=6`` on the patch of ``8c51dfe``: the 136 gates went into the gaps
@@ -125,9 +222,4 @@ four iterations of about 24 minutes each, on a machine shared with two sign-off 
 
 The M1 and M2 spacing violations stay from one iteration to the next, so they are not open
 wires; the router cannot mend them. Each iteration sweeps the whole bank. The base route began
-at 11,985 and fell to 39 at the fourth iteration (bank-r4-route). The cause was not found in this
-run. Metal spacing on M1, which the flow does not route, points at shapes next to the new gates
-or at the cells' own pins, not at the new wires.
-
-Not run on the ECO: extraction, the threshold-voltage swap, the GDS, its views, its sign-off,
-the top's GDS merge and sign-off, flat timing, the scan shift simulation and the hand-off.
+at 11,985 and fell to 39 at the fourth iteration (bank-r4-route).

@@ -2587,7 +2587,7 @@
   // examined at once in both steppings. One entry and the credits are free, so only the overlap
   // with the held lock keeps it waiting. The pixel and lane_first of eight passes give every entry
   // both lanes and every pixel, which the seen array records from the handles.
-  task automatic arrival_on_held_pixel(input int bank, input int pixel, input int lane_first, inout bit seen[128][2][4]);
+  task automatic arrival_on_held_pixel(input int bank, input int pixel, input int lane_first, inout bit [127:0][1:0][3:0] seen);
     int fill[$];
     int ids[$];
     string what;
@@ -2628,7 +2628,7 @@
 
   task automatic test_arrival_grant();
     int bank;
-    bit seen[128][2][4];
+    bit [127:0][1:0][3:0] seen;
     int missed;
     max_cycles = 40000;
     progress_exempt = 1;

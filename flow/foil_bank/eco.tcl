@@ -160,8 +160,10 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -
 proc ::foil_eco_footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {}
 }
-# the estimate read 8 ps above sign-off on the base layout
+# The estimate read 8 ps above sign-off on the base layout, and the routed ECO bank 58 ps
+# below its estimate (bank-eco-11): sizing aims at a larger margin than buffers.
 set setup_margin 10
+set sizing_margin 40
 # parity_q's fan-in stays gate for gate as in the base layout, since sign-off's equivalence
 # leaves that register undecided and the comparison of its cone stands in.
 set parity_cone {}
@@ -201,7 +203,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $sizing_margin -skip_pin_swap -skip_buffering -skip_gate_cloning
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 0 -allow_setup_violations
@@ -220,7 +222,8 @@ for {set round 1} {$round <= 3} {incr round} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+  utl::info FLW 977 "ECO at placement: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  if {[sta::worst_slack_cmd max] >= $setup_margin * 1e-12 && [sta::worst_slack_cmd min] >= 0} break
 }
 foreach object [concat $parity_cone $parity_nets] {
   $object setDoNotTouch 0
@@ -228,8 +231,10 @@ foreach object [concat $parity_cone $parity_nets] {
 write_db $::env(RESULTS_DIR)/6_eco_repair.odb
 
 # ROUTING
-# Every net on a new, resized or moved cell or on a reconnected pin loses its wires, and the
-# incremental global route and the detailed router redo only those.
+# The incremental global route gives guides to every net on a new, resized or moved cell or on a
+# reconnected pin. The detailed router then starts from the guides of every net: kept wires
+# beside new ones did not converge (bank-eco-7 and bank-eco-10), with the same 696 M1 spacing
+# violations in every round.
 set touched 0
 foreach net [lsort -unique $::eco_nets] {
   if {![catch {$net getName}] && [$net getWire] ne "NULL"} {
@@ -256,40 +261,18 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-utl::info FLW 967 "ECO: wires of $touched nets removed."
-set_thread_count $::env(NUM_CORES)
-
-# A pin beside a new gate can lose its access point (DRT-1231) on a net whose wires were kept.
-# The error names the pin only in the log: that net loses its wires too, and routing starts again.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set cleared {}
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} error]} {
-    break
-  }
-  set pins {}
-  if {[file exists $log]} {
-    set channel [open $log r]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-  }
-  set removed 0
-  foreach {-> pin} $pins {
-    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $cleared [$net getName]] >= 0} continue
-    lappend cleared [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 968 "ECO detailed route, round $round: wires of [$net getName] removed for $pin."
-    incr removed
-  }
-  if {$round > 5 || $removed == 0} {
-    utl::error FLW 969 "ECO detailed route stopped: $error"
+utl::info FLW 967 "ECO: $touched nets changed."
+set bare 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr bare
   }
 }
+utl::info FLW 976 "ECO: wires of $bare more nets removed; their guides stay."
+set_thread_count $::env(NUM_CORES)
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
@@ -313,7 +296,8 @@ report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REP
 
 # VT SWAP
 # The grant on arrival lengthens the count loop. Cells on failing paths take a faster threshold
-# voltage, which keeps their footprint, pins and wires; registers and clock gates keep theirs.
+# voltage, which keeps their footprint, pins and wires. Registers, clock gates and the clock
+# tree keep theirs, and so does a cell with less than 10 ps of hold slack at its output.
 proc ::foil_eco_faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
@@ -331,6 +315,16 @@ for {set pass 1} {$pass <= 6 && [sta::worst_slack_cmd max] < 0} {incr pass} {
       if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
       set cell [get_name $lib_cell]
       if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
+      set clock 0
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      set hold 1e9
+      foreach output [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == output"] {
+        set hold [expr {min($hold, [get_property $output slack_min])}]
+      }
+      if {$hold < 10} continue
       replace_cell [get_full_name $inst] $faster
       incr swapped
     }
