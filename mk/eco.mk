@@ -33,8 +33,9 @@ eco-unit: eco-rtl
 
 # ECO REVISION OF THE BANK
 # The routed base database takes the gate patch that scripts/eco_gates derives from the
-# next stepping's synthesis. The stage places and routes only what changed, then swaps
-# threshold voltages on the routed database, which mends setup without new cells or wires.
+# next stepping's synthesis. The stage places the new cells and repairs timing at placement,
+# repairs again on the global route's parasitics, routes every net in detail from its guides, then
+# swaps threshold voltages on the routed database, which mends setup without new cells or wires.
 ECO_BANK_SYNTH := $(BUILD)/foil_bank/results/asap7/foil_bank/eco_synth
 ECO_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/eco
 ECO_BANK_FINAL := $(ECO_BANK)
@@ -55,11 +56,20 @@ bank-eco-gates: bank-eco-synth bank-repair
 
 bank-eco: bank-eco-gates
 	$(FOIL_STAGE) $(bank_STAMPS)/eco \
-		"$(addprefix $(bank_REPAIR)/6_final.,odb spef sdc) $(ECO_GATES) flow/foil_bank/eco.tcl $(bank_SDC) flow/common/asap7_rc.tcl" \
+		"$(addprefix $(bank_REPAIR)/6_final.,odb spef sdc) $(ECO_GATES) $(addprefix flow/foil_bank/eco,.tcl _common.tcl _route.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
 		"$(call section_bank,FINISHING) $(foreach file,$(bank_CONFIGS),$(file):PLACEMENT $(file):ROUTING)" \
 		"$(addprefix $(ECO_BANK)/6_final.,odb def v spef sdc)" \
-		$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		$(MAKE) --no-print-directory bank-eco-steps
+
+# The stage's two sessions: the patch, placement and repair at placement (eco.tcl), then repair on
+# the global route, detailed route and finish (eco_route.tcl). Run through the stage above only.
+.PHONY: bank-eco-steps
+bank-eco-steps:
+	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR) FOIL_ECO_GATES=$(CURDIR)/$(ECO_GATES)
+	test -f $(ECO_BANK)/6_eco_grt.odb
+	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR)
 
 bank-eco-layout: bank-eco
 	$(FOIL_STAGE) $(bank_STAMPS)/eco_gds \

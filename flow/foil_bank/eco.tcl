@@ -1,8 +1,11 @@
-# FUNCTIONAL ECO ON THE ROUTED BANK
+# FUNCTIONAL ECO ON THE ROUTED BANK: PATCH, PLACEMENT AND REPAIR AT PLACEMENT
 # Run by the flow's 'run' target with FLOW_VARIANT=eco. FOIL_ECO_FROM holds the base revision's
-# final database; FOIL_ECO_GATES is the gate patch written by scripts/eco_gates.
+# final database; FOIL_ECO_GATES is the gate patch written by scripts/eco_gates. It writes
+# 6_eco_grt.odb, globally routed with every signal wire removed, and the list of the base
+# layout's cells; eco_route.tcl then repairs on the global route and routes in detail.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set from $::env(FOIL_ECO_FROM)
 read_db $from/6_final.odb
@@ -156,78 +159,18 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -
 # SETUP REPAIR AT PLACEMENT
 # The patch puts its selects on the count loop, so new gates and the cells after them are sized
 # first, and buffers and clones go in only for what sizing leaves. Every cell that keeps its
-# footprint stays locked through legalization.
-proc ::foil_eco_footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
-}
-# The estimate read 8 ps above sign-off on the base layout, and the routed ECO bank 58 ps
-# below its estimate (bank-eco-11): sizing aims at a larger margin than buffers.
-set setup_margin 10
-set sizing_margin 40
-# parity_q's fan-in stays gate for gate as in the base layout, since sign-off's equivalence
-# leaves that register undecided and the comparison of its cone stands in.
-set parity_cone {}
-set parity_nets {}
-set stack {}
-foreach inst [$block getInsts] {
-  if {[string match parity_q* [$inst getName]]} {
-    lappend stack [[$inst findITerm D] getNet]
-  }
-}
-while {[llength $stack]} {
-  set net [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  if {$net eq "NULL" || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
-  lappend parity_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [regexp {^(SDF|DFF|ICG|fake)} [[$inst getMaster] getName]]} continue
-    $inst setDoNotTouch 1
-    lappend parity_cone $inst
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} { lappend stack [$input getNet] }
-    }
-  }
-}
-utl::info FLW 975 "ECO: [llength $parity_cone] cells and [llength $parity_nets] nets of parity_q's fan-in kept."
+# footprint stays locked through legalization. The estimate read 8 ps above sign-off on the base
+# layout, and the routed ECO bank 58 ps below its estimate (bank-eco-11), so eco_route.tcl
+# repairs again on the global route.
+foil_eco_keep_parity 1
 # Repair reads the resized cells at their old places, so the estimate after legalization differs:
 # a second round mends what legalization lost.
 for {set round 1} {$round <= 3} {incr round} {
-  set sized [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set sized [$inst getName] [foil_eco_footprint [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_timing -setup -setup_margin $sizing_margin -skip_pin_swap -skip_buffering -skip_gate_cloning
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 0 -allow_setup_violations
-  }
-  foreach inst $locked {
-    if {[dict get $sized [$inst getName]] ne [foil_eco_footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  estimate_parasitics -placement
-  utl::info FLW 974 "ECO after repair round $round at placement:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  utl::info FLW 977 "ECO at placement: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-  if {[sta::worst_slack_cmd max] >= $setup_margin * 1e-12 && [sta::worst_slack_cmd min] >= 0} break
+  foil_eco_repair_round 40 10 1 0
+  foil_eco_report "after repair round $round at placement"
+  if {[sta::worst_slack_cmd max] >= 10e-12 && [sta::worst_slack_cmd min] >= 0} break
 }
-foreach object [concat $parity_cone $parity_nets] {
-  $object setDoNotTouch 0
-}
+foil_eco_keep_parity 0
 write_db $::env(RESULTS_DIR)/6_eco_repair.odb
 
 # ROUTING
@@ -270,78 +213,10 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 976 "ECO: wires of $bare more nets removed; their guides stay."
-set_thread_count $::env(NUM_CORES)
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# FINISH
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
-file copy -force $from/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# The base layout's cells and their places, by which eco_route.tcl counts cells added and moved
+set channel [open $::env(RESULTS_DIR)/6_eco_base_cells.txt w]
+dict for {name was} $before {
+  puts $channel "$name [lindex $was 0] [lindex $was 1] [lindex $was 2]"
 }
-utl::info FLW 970 "ECO after routing:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_route_paths.rpt
-
-# VT SWAP
-# The grant on arrival lengthens the count loop. Cells on failing paths take a faster threshold
-# voltage, which keeps their footprint, pins and wires. Registers, clock gates and the clock
-# tree keep theirs, and so does a cell with less than 10 ps of hold slack at its output.
-proc ::foil_eco_faster {master} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$from $master]} {
-      set faster [string range $master 0 end-[string length $from]]$to
-      if {[[ord::get_db] findMaster $faster] ne "NULL"} { return $faster }
-    }
-  }
-  return ""
-}
-for {set pass 1} {$pass <= 6 && [sta::worst_slack_cmd max] < 0} {incr pass} {
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
-      set cell [get_name $lib_cell]
-      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
-      set clock 0
-      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {$clock} continue
-      set hold 1e9
-      foreach output [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == output"] {
-        set hold [expr {min($hold, [get_property $output slack_min])}]
-      }
-      if {$hold < 10} continue
-      replace_cell [get_full_name $inst] $faster
-      incr swapped
-    }
-  }
-  utl::info FLW 972 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
-    [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  if {$swapped == 0} break
-}
-utl::info FLW 971 "ECO final:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-utl::info FLW 973 "ECO final: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_final_paths.rpt
-report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/6_eco_final_paths.rpt
-
-# The swapped cells keep their wires, so the database is written again without a new route.
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
+close $channel
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb

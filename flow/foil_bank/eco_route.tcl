@@ -1,0 +1,166 @@
+# FUNCTIONAL ECO ON THE ROUTED BANK: REPAIR ON THE GLOBAL ROUTE, DETAILED ROUTE AND FINISH
+# Run by the flow's 'run' target with FLOW_VARIANT=eco after eco.tcl, from its 6_eco_grt.odb:
+# every net has guides (the base layout's, or new ones where the patch, legalization or repair
+# changed it) and no signal wire. FOIL_ECO_FROM holds the base revision's final database.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set from $::env(FOIL_ECO_FROM)
+read_db $::env(RESULTS_DIR)/6_eco_grt.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FOIL_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
+
+# CELL BUDGET
+# At most 150 cells added and 300 moved per bank, counted as make eco-count counts them: logic
+# cells only, against the base layout's places. Repair adds buffers only while ten cells are
+# left, and stops once 270 cells have moved.
+set channel [open $::env(RESULTS_DIR)/6_eco_base_cells.txt r]
+set ::foil_eco_base [dict create]
+foreach line [split [read -nonewline $channel] \n] {
+  dict set ::foil_eco_base [lindex $line 0] [lrange $line 1 3]
+}
+close $channel
+proc ::foil_eco_count {} {
+  set added 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $::foil_eco_base $name]} {
+      incr added
+    } elseif {[lrange [dict get $::foil_eco_base $name] 1 2] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  return [list $added $moved]
+}
+proc ::foil_eco_counted {} {
+  lassign [foil_eco_count] added moved
+  return "$added cells added and $moved moved"
+}
+
+# TIMING ON THE GLOBAL ROUTE
+# Every net's parasitics come from its guides, which carry the layers and detours that the
+# placement estimate does not see. The router reads the guides only if every net has some.
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 978 "ECO: [llength $unguided] nets without guides, such as [lrange $unguided 0 4]."
+}
+estimate_parasitics -global_routing
+foil_eco_report "on the global route, [foil_eco_counted]"
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_grt_paths.rpt
+
+# REPAIR ON THE GLOBAL ROUTE
+# Up to three rounds, until setup reaches 10 ps and hold is met, as at placement.
+foil_eco_keep_parity 1
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::worst_slack_cmd max] >= 10e-12 && [sta::worst_slack_cmd min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
+  lassign [foil_eco_count] added moved
+  if {$moved >= 270} {
+    utl::warn FLW 979 "ECO: $moved cells moved; no further repair round."
+    break
+  }
+  foil_eco_repair_round 30 10 [expr {$added <= 140}] 1
+  foil_eco_report "after repair round $round on the global route, [foil_eco_counted]"
+}
+foil_eco_keep_parity 0
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_grt_repair_paths.rpt
+
+# DETAILED ROUTE
+# From the guides of every net: kept wires beside new ones did not converge (bank-eco-7 and
+# bank-eco-10), with the same 696 M1 spacing violations in every round. Repair's buffers have no
+# wire; legalization moved no cell that has one.
+set bare 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr bare
+  }
+}
+if {$bare} {
+  utl::info FLW 976 "ECO: wires of $bare nets removed; their guides stay."
+}
+write_db $::env(RESULTS_DIR)/6_eco_grt_repair.odb
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# FINISH
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+file copy -force $from/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+foil_eco_report "after routing, [foil_eco_counted]"
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_route_paths.rpt
+
+# VT SWAP
+# The grant on arrival lengthens the count loop. Cells on failing paths take a faster threshold
+# voltage, which keeps their footprint, pins and wires. Registers, clock gates and the clock
+# tree keep theirs, and so does a cell with less than 10 ps of hold slack at its output.
+proc ::foil_eco_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set faster [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} { return $faster }
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 6 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
+      set cell [get_name $lib_cell]
+      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
+      set clock 0
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      set hold 1e9
+      foreach output [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == output"] {
+        set hold [expr {min($hold, [get_property $output slack_min])}]
+      }
+      if {$hold < 10} continue
+      replace_cell [get_full_name $inst] $faster
+      incr swapped
+    }
+  }
+  utl::info FLW 972 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$swapped == 0} break
+}
+foil_eco_report final
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_final_paths.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/6_eco_final_paths.rpt
+
+# The swapped cells keep their wires, so the database is written again without a new route.
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
