@@ -77,6 +77,12 @@ bank-eco-layout: bank-eco
 		"$(call section_bank,FINISHING)" "$(ECO_BANK_FINAL)/6_final.gds" \
 		$(bank_FLOW) FLOW_VARIANT=eco do-gds
 
+# Picture of the ECO bank for the run record: new cells red, moved cells blue
+.PHONY: bank-eco-image
+bank-eco-image: bank-eco
+	$${PYTHON_EXE:-python3} scripts/eco_picture --start $(bank_REPAIR)/6_final.def --end $(ECO_BANK_FINAL)/6_final.def \
+		$(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef),--lef $(lef)) --png $(BUILD)/foil_bank/foil_bank_eco.png
+
 # One session for each corner, as for the base revision, into views_eco
 bank-eco-views: bank-eco-layout
 	for corner in slow fast typical; do \
