@@ -10,10 +10,15 @@ and carries the grant on arrival into it as a gate patch. ``make bank-eco`` runs
   the patch attaches to by simulation (register names are common to both netlists), writes the
   patch as Tcl, and checks the patched netlist against the ECO synthesis at every register, macro
   pin and output over 2048 random states, half of them with free operation-kind codes.
-- ``bank-eco`` (flow/foil_bank/eco.tcl) opens an incremental global route, applies the patch,
-  places the new gates with every other cell locked, repairs setup at placement, closes the
-  global route, routes, extracts, and swaps threshold voltages on failing paths, which keeps
-  footprints and wires.
+- ``bank-eco`` runs two sessions. flow/foil_bank/eco.tcl opens an incremental global route,
+  applies the patch, places the new gates with every other cell locked, repairs setup at
+  placement, closes the global route, removes every signal wire (the guides stay) and writes
+  ``6_eco_grt.odb``. flow/foil_bank/eco_route.tcl reads it, times the bank on the global route's
+  parasitics, repairs there in up to three rounds within the cells still allowed (150 added,
+  300 moved), routes every net in detail from its guides, extracts, and swaps threshold voltages
+  on failing paths, which keeps footprints and wires.
+- ``bank-eco-image`` (scripts/eco_picture) draws the ECO bank's cells from its DEF, with the
+  cells that the ECO added in red and the existing cells that it moved in blue.
 
 Patch
 -----

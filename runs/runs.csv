@@ -82,3 +82,6 @@ ci-fresh-5,2026-12-25,all,4b7d4c5,make check in a fresh clone with an empty HOME
 clean-signoff-2,2026-12-25,all,379eec4,make signoff from a clean checkout,31.8,0.0,1.1,0,0,927.6,,"make -j2 signoff THREADS=8 SIGNOFF_CORES=4 in a fresh clone with an empty build/, from 06:47: all three levels to GDS; SIGNOFF PASS at foil_tag, foil_bank and foil with the figures of tag-signoff-3, bank-signoff-3 and foil-signoff-4; four-state, scan shift on all levels, flat timing (+2.7 ps setup, +1.1 ps hold), check_targets and check_floorplan pass; the top sign-off and flat timing were run again on the same build after the session ended during the first (5 h 9 min in all)"
 bank-eco-10,2026-12-25,foil_bank,98017d2,5_2 detailed route (stopped),10.5,0.0,2.6,,7098,,,"global route opened before the patch, repair at placement in two rounds (131 cells added, 133 moved); slack estimated at placement; the first detailed-route iteration over kept wires ended at 7098 violations with the same 696 M1 spacing violations as bank-eco-7, so it was stopped"
 bank-eco-11,2026-12-25,foil_bank,98017d2,6 ECO (routed),-35.9,-777.9,-1.8,0,0,,,"the script of 98017d2 with every signal wire removed after the incremental global route (committed next): detailed route 12202 2172 1567 43 3 3 0 in 1 h 47 min on 10 threads; -47.7 ps setup and +3.7 ps hold after routing at the stage's own extraction, -35.9 ps and -1.8 ps after a Vt swap that also took clock-tree buffers; 11 slew violations"
+bench-steppings-1,2026-12-25,all,672378d,make tb-steppings,,,,,,,,"every bench run on both steppings, the packed held-pixel record included: 18 of 18 pass on stepping 0 and 18 of 18 on stepping 1 (arrival_grant seed 13 passes on both)"
+bench-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (design and bench only),,,,,,,,"signoff --only design,bench on the next stepping's RTL with the packed held-pixel record: 14 of 14 design items, 15 of 15 bench runs (1906 s beside the base bank's detailed route)"
+mutants-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (coverage and mutants only),,,,,,,,"signoff --only coverage,mutants on the next stepping's RTL: 100% lines and branches, mutants 29 of 30 and control 20 of 20; the survivor is 7, the clock-gate case argued in doc/test_plan.rst"
