@@ -58,7 +58,7 @@ $(1)-gp: $(1)-floorplan
 
 $(1)-place: $(1)-floorplan
 	$(FOIL_STAGE) $$($(1)_STAMPS)/place \
-		"$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDC) $$(addprefix flow/common/,asap7_rc.tcl scan_stitch.tcl supplies.tcl place_report.tcl) $$(wildcard flow/$(2)/pins.tcl flow/$(2)/eco_*.tcl)" \
+		"$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDC) $$(addprefix flow/common/,asap7_rc.tcl scan_stitch.tcl supplies.tcl place_report.tcl) $$(wildcard flow/$(2)/pins.tcl flow/$(2)/eco_padding.tcl flow/$(2)/eco_space.tcl)" \
 		"$$(call section_$(1),PLACEMENT)" "$$($(1)_RESULTS)/3_place.odb" \
 		$$($(1)_FLOW) do-place
 
