@@ -1,4 +1,4 @@
-# FUNCTIONAL ECO ON THE ROUTED BANK: REPAIR ON THE GLOBAL ROUTE, DETAILED ROUTE AND FINISH
+# FUNCTIONAL ECO ON THE ROUTED BANK: TIMING ON THE GLOBAL ROUTE, DETAILED ROUTE AND FINISH
 # Run by the flow's 'run' target with FLOW_VARIANT=eco after eco.tcl, from its 6_eco_grt.odb:
 # every net has guides (the base layout's, or new ones where the patch, legalization or repair
 # changed it) and no signal wire. FOIL_ECO_FROM holds the base revision's final database.
@@ -20,14 +20,17 @@ if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
 set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $pad -right $pad
 
-# CELL BUDGET
-# At most 150 cells added and 300 moved per bank, counted as make eco-count counts them: logic
-# cells only, against the base layout's places. Repair adds buffers only while ten cells are
-# left, and stops once 270 cells have moved.
+# CELLS ADDED AND MOVED
+# Counted for the reports as make eco-count counts them (at most 150 added and 300 moved per
+# bank): logic cells only, against the base layout's places.
 set channel [open $::env(RESULTS_DIR)/6_eco_base_cells.txt r]
 set ::foil_eco_base [dict create]
+# a line is "name master x y"; names keep their escapes, so the line is not read as a Tcl list
 foreach line [split [read -nonewline $channel] \n] {
-  dict set ::foil_eco_base [lindex $line 0] [lrange $line 1 3]
+  if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+)$} $line -> name master x y]} {
+    utl::error FLW 968 "ECO: cannot read \"$line\" in 6_eco_base_cells.txt."
+  }
+  dict set ::foil_eco_base $name [list $master $x $y]
 }
 close $channel
 proc ::foil_eco_count {} {
@@ -65,27 +68,16 @@ estimate_parasitics -global_routing
 foil_eco_report "on the global route, [foil_eco_counted]"
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_grt_paths.rpt
 
-# REPAIR ON THE GLOBAL ROUTE
-# Up to three rounds, until setup reaches 10 ps and hold is met, as at placement.
-foil_eco_keep_parity 1
-for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack_cmd max] >= 10e-12 && [sta::worst_slack_cmd min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
-  lassign [foil_eco_count] added moved
-  if {$moved >= 270} {
-    utl::warn FLW 979 "ECO: $moved cells moved; no further repair round."
-    break
-  }
-  foil_eco_repair_round 30 10 [expr {$added <= 140}] 1
-  foil_eco_report "after repair round $round on the global route, [foil_eco_counted]"
-}
-foil_eco_keep_parity 0
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_grt_repair_paths.rpt
+# NO REPAIR ON THE GLOBAL ROUTE
+# bank-eco-13 repaired here and lost: sizing took the worst path from -7.8 to -6.6 ps (every cell
+# on it is SLVT, 30 levels from the count store to lane 1's retry pointer), and the incremental
+# global route of the 47 legalized cells' nets then read -43.4 ps over 779 endpoints. The
+# global route's figures are reported, and the patch goes to the detailed router as placed.
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/6_eco_grt_paths.rpt
 
 # DETAILED ROUTE
 # From the guides of every net: kept wires beside new ones did not converge (bank-eco-7 and
-# bank-eco-10), with the same 696 M1 spacing violations in every round. Repair's buffers have no
-# wire; legalization moved no cell that has one.
+# bank-eco-10), with the same 696 M1 spacing violations in every round.
 set bare 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
