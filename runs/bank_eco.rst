@@ -187,6 +187,44 @@ tree is frozen, so the swap now leaves every cell on a clock net alone, and any 
 than 10 ps of hold slack at its output. The next run (bank-eco-12) sizes at placement for 40 ps
 of margin and inserts buffers for 10.
 
+Timing on the global route (bank-eco-13)
+----------------------------------------
+
+The base bank and the ECO were rebuilt from an empty build folder at ``505fc26``, the base bank
+at 8 threads as in clean-signoff-2; its detailed route went 11,985, 2,143 and on to 0 as in
+bank-signoff-3's build, and its repair stage read -0.7 ps before and +7.1 ps after a one-cell
+threshold-voltage swap at the flow's extraction. The base bank's sign-off was not run again on
+this build. The ECO's first session (10 threads) gave the
+placement figures of bank-eco-12 (-313.4 ps with the patch placed, -57.0 ps after the first
+repair round, +16.2 ps setup and +0.2 ps hold after the second; 133 cells added and 150 moved).
+
+The stage's second session reads the globally routed database (``6_eco_grt.odb``, every
+signal wire removed, every net with guides) and times it on the global route's parasitics::
+
+    ECO on the global route, 133 cells added and 150 moved:
+    worst slack max -7.8
+    worst slack min 0.1
+    tns max -18.6
+
+The global route reads 24 ps below the placement estimate. Its worst path runs from lane 0's
+count store (clocked 60 ps after the capture flop by the register files' own clock buffer)
+through 30 levels, all of them SLVT, two of them the patch's eco_19 and eco_47, into lane 1's
+retry pointer (``6_eco_grt_paths.rpt``)::
+
+    239.8  581.7 v u_lane0.u_count_store.u_macro/rdata_out[31] (fakeregfile_32x46)
+     47.7  968.2 v eco_19/Y (AOI22x1_ASAP7_75t_SL)
+     63.2 1367.9 ^ eco_47/Y (AOI22x1_ASAP7_75t_SL)
+     42.3 1508.2 v _48427_/Y (OA211x2_ASAP7_75t_SL)
+           -6.6   slack (VIOLATED)
+
+bank-eco-13 repaired on those parasitics in rounds, as at placement, and lost. Sizing moved the
+worst slack from -7.8 to -6.6 ps (160 cells resized, 70 to a larger footprint); legalizing the 47
+cells that grew and routing their nets again in the incremental global route then read -43.4 ps
+over 779 endpoints. A repair that keeps every footprint read -6.6 ps too, and an incremental
+global route with nothing changed kept -7.8 ps, so the loss is in the new routes of the moved
+cells' nets. The run was stopped before its detailed route, and the stage no longer repairs on
+the global route: it reports the figures and routes the patch as placed (bank-eco-14).
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 

@@ -85,3 +85,5 @@ bank-eco-11,2026-12-25,foil_bank,98017d2,6 ECO (routed),-35.9,-777.9,-1.8,0,0,,,
 bench-steppings-1,2026-12-25,all,672378d,make tb-steppings,,,,,,,,"every bench run on both steppings, the packed held-pixel record included: 18 of 18 pass on stepping 0 and 18 of 18 on stepping 1 (arrival_grant seed 13 passes on both)"
 bench-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (design and bench only),,,,,,,,"signoff --only design,bench on the next stepping's RTL with the packed held-pixel record: 14 of 14 design items, 15 of 15 bench runs (1906 s beside the base bank's detailed route)"
 mutants-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (coverage and mutants only),,,,,,,,"signoff --only coverage,mutants on the next stepping's RTL: 100% lines and branches, mutants 29 of 30 and control 20 of 20; the survivor is 7, the clock-gate case argued in doc/test_plan.rst"
+bank-r5-rebuild,2026-12-25,foil_bank,505fc26,6 timing repair (GDS),7.1,,5.4,0,0,,,"the base bank from RTL to its repair stage's GDS in an empty build folder at 8 threads: detailed route 11985 2143 1438 39 21 20 20 0 as in bank-signoff-3's build; the repair stage read -0.7 ps and, after a one-cell Vt swap, +7.1 ps setup and +5.4 ps hold at the flow's extraction; not signed off again"
+bank-eco-13,2026-12-25,foil_bank,505fc26,global route (stopped),-43.4,-1419.2,0.1,,,,,"placement as bank-eco-12 (+16.2 ps at placement, 133 cells added, 150 moved); on the global route's parasitics -7.8 ps; repair there gained 1.2 ps by sizing, and the incremental global route of the 47 legalized cells' nets then read -43.4 ps over 779 endpoints, so the run was stopped before its detailed route"
