@@ -56,19 +56,23 @@ bank-eco-gates: bank-eco-synth bank-repair
 
 bank-eco: bank-eco-gates
 	$(FOIL_STAGE) $(bank_STAMPS)/eco \
-		"$(addprefix $(bank_REPAIR)/6_final.,odb spef sdc) $(ECO_GATES) $(addprefix flow/foil_bank/eco,.tcl _common.tcl _route.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
+		"$(addprefix $(bank_REPAIR)/6_final.,odb spef sdc) $(ECO_GATES) $(addprefix flow/foil_bank/eco,.tcl _common.tcl _route.tcl _finish.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
 		"$(call section_bank,FINISHING) $(foreach file,$(bank_CONFIGS),$(file):PLACEMENT $(file):ROUTING)" \
 		"$(addprefix $(ECO_BANK)/6_final.,odb def v spef sdc)" \
 		$(MAKE) --no-print-directory bank-eco-steps
 
-# The stage's two sessions: the patch, placement and repair at placement (eco.tcl), then repair on
-# the global route, detailed route and finish (eco_route.tcl). Run through the stage above only.
+# The stage's three sessions: the patch, placement and repair at placement (eco.tcl); timing on
+# the global route and the detailed route (eco_route.tcl); timing on the extracted parasitics,
+# the threshold-voltage swap and the final database (eco_finish.tcl). Run through the stage above.
 .PHONY: bank-eco-steps
 bank-eco-steps:
 	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR) FOIL_ECO_GATES=$(CURDIR)/$(ECO_GATES)
 	test -f $(ECO_BANK)/6_eco_grt.odb
 	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR)
+	test -f $(ECO_BANK)/6_eco_routed.spef
+	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \
 		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR)
 
 bank-eco-layout: bank-eco

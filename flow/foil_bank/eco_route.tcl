@@ -1,7 +1,7 @@
-# FUNCTIONAL ECO ON THE ROUTED BANK: TIMING ON THE GLOBAL ROUTE, DETAILED ROUTE AND FINISH
+# FUNCTIONAL ECO ON THE ROUTED BANK: TIMING ON THE GLOBAL ROUTE AND DETAILED ROUTE
 # Run by the flow's 'run' target with FLOW_VARIANT=eco after eco.tcl, from its 6_eco_grt.odb:
 # every net has guides (the base layout's, or new ones where the patch, legalization or repair
-# changed it) and no signal wire. FOIL_ECO_FROM holds the base revision's final database.
+# changed it) and no signal wire. It writes 6_eco_routed.odb and its extracted parasitics.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -95,64 +95,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
-# FINISH
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
-file copy -force $from/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+# ROUTED DATABASE
+# Its timing is read in eco_finish.tcl, in a session of its own: here, OpenSTA crashed in
+# report_checks on the extracted parasitics after the slew and load counts (bank-eco-14).
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-foil_eco_report "after routing, [foil_eco_counted]"
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_route_paths.rpt
-
-# VT SWAP
-# The grant on arrival lengthens the count loop. Cells on failing paths take a faster threshold
-# voltage, which keeps their footprint, pins and wires. Registers, clock gates and the clock
-# tree keep theirs, and so does a cell with less than 10 ps of hold slack at its output.
-proc ::foil_eco_faster {master} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$from $master]} {
-      set faster [string range $master 0 end-[string length $from]]$to
-      if {[[ord::get_db] findMaster $faster] ne "NULL"} { return $faster }
-    }
-  }
-  return ""
-}
-for {set pass 1} {$pass <= 6 && [sta::worst_slack_cmd max] < 0} {incr pass} {
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || [set lib_cell [$inst liberty_cell]] eq "NULL"} continue
-      set cell [get_name $lib_cell]
-      if {[regexp {^(SDF|DFF|ICG)} $cell] || [set faster [foil_eco_faster $cell]] eq ""} continue
-      set clock 0
-      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {$clock} continue
-      set hold 1e9
-      foreach output [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == output"] {
-        set hold [expr {min($hold, [get_property $output slack_min])}]
-      }
-      if {$hold < 10} continue
-      replace_cell [get_full_name $inst] $faster
-      incr swapped
-    }
-  }
-  utl::info FLW 972 [format "ECO Vt swap, pass %d: %d cells, setup %.1f ps" $pass $swapped \
-    [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  if {$swapped == 0} break
-}
-foil_eco_report final
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_eco_final_paths.rpt
-report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/6_eco_final_paths.rpt
-
-# The swapped cells keep their wires, so the database is written again without a new route.
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
+write_spef $::env(RESULTS_DIR)/6_eco_routed.spef
