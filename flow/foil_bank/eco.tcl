@@ -163,6 +163,7 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -
 # layout, and the routed ECO bank 58 ps below its estimate (bank-eco-11), so eco_route.tcl
 # repairs again on the global route.
 foil_eco_keep_parity 1
+foil_eco_keep_clock 1
 # Repair reads the resized cells at their old places, so the estimate after legalization differs:
 # a second round mends what legalization lost.
 for {set round 1} {$round <= 3} {incr round} {
@@ -171,6 +172,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[sta::worst_slack_cmd max] >= 10e-12 && [sta::worst_slack_cmd min] >= 0} break
 }
 foil_eco_keep_parity 0
+foil_eco_keep_clock 0
 write_db $::env(RESULTS_DIR)/6_eco_repair.odb
 
 # ROUTING

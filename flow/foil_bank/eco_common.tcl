@@ -49,6 +49,32 @@ proc ::foil_eco_keep_parity {keep} {
   }
 }
 
+# The clock tree is frozen: repair's threshold-voltage moves took 16 of its buffers to SLVT in
+# bank-eco-14, so every cell that drives a clock net, and every clock gate, is kept during repair.
+proc ::foil_eco_keep_clock {keep} {
+  if {$keep} {
+    set ::foil_eco_clock {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set clock [string match ICG* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::foil_eco_clock $inst
+      }
+    }
+    utl::info FLW 969 "ECO: [llength $::foil_eco_clock] clock-tree cells and clock gates kept."
+  } else {
+    foreach inst $::foil_eco_clock {
+      $inst setDoNotTouch 0
+    }
+    set ::foil_eco_clock {}
+  }
+}
+
 proc ::foil_eco_report {when} {
   utl::info FLW 974 "ECO $when:"
   report_worst_slack -max -digits 1
