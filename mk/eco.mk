@@ -116,7 +116,7 @@ foil-eco-gds: bank-eco-views
 	$(FOIL_STAGE) $(FOIL_BUILD)/stamps/eco_gds \
 		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS)" \
 		"" "$(ECO_TOP)/6_final.gds" \
-		bash -c 'mkdir -p $(ECO_TOP) && cp $(addprefix $(FOIL_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP)/ && \
+		bash -c 'mkdir -p $(ECO_TOP) $(FOIL_BUILD)/logs/asap7/foil/eco $(FOIL_BUILD)/reports/asap7/foil/eco && cp $(addprefix $(FOIL_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP)/ && \
 		rm -f $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt && \
 		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_GDS=$(abspath $(ECO_BANK)/6_final.gds) \
 			BANK_VIEWS=$(abspath $(BUILD)/foil_bank/views_eco) do-gds'
