@@ -225,6 +225,95 @@ global route with nothing changed kept -7.8 ps, so the loss is in the new routes
 cells' nets. The run was stopped before its detailed route, and the stage no longer repairs on
 the global route: it reports the figures and routes the patch as placed (bank-eco-14).
 
+Routed ECO bank (bank-eco-14)
+-----------------------------
+
+bank-eco-14 is the stage without repair on the global route: the second session on
+bank-eco-13's ``6_eco_grt.odb`` at 12 threads, and the third (timing, threshold-voltage swap,
+final database) run again after two OpenSTA crashes that the third session's script now avoids
+(the second session ran with the script before the split; its database and SPEF are the
+``6_eco_routed`` files that the split script writes). The results were taken into the stage with
+``FOIL_STAGE_ADOPT=1 make bank-eco``. Detailed route, every net from its guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 12,044
+     - 2,121
+     - 1,604
+     - 91
+     - 13
+     - 7
+     - 0
+
+The stage's own extraction, before and after the swap (``6_eco_finish.log``)::
+
+    ECO after routing:
+    worst slack max -18.7
+    worst slack min -0.9
+    tns max -226.3
+    ECO Vt swap, pass 1: 15 cells, setup -15.8 ps
+    ECO final:
+    worst slack max -15.8
+    worst slack min -0.9
+    ECO final: 0 slew, 0 capacitance violations
+
+The routed bank lost 8 ps against the global route's -7.8 ps, where bank-eco-11 lost 58 ps
+against its placement estimate. The worst path is the one the global route showed
+(``6_eco_final_paths.rpt``)::
+
+    239.8  551.6 ^ u_lane0.u_count_store.u_macro/rdata_out[31] (fakeregfile_32x46)
+     64.9  963.2 ^ eco_19/Y (AOI22x1_ASAP7_75t_SL)
+     64.7 1349.3 ^ eco_47/Y (AOI22x1_ASAP7_75t_SL)
+     41.2 1486.4 v _48427_/Y (OA211x2_ASAP7_75t_SL)
+    -15.8   slack (VIOLATED)
+
+eco_19 and eco_47 are x1 cells driving 10 and 8 loads, and AOI22 has no larger size in the
+kit, so sizing cannot mend them; the patch's mapping or buffers on their loads would.
+
+``make eco-count``::
+
+    added 133 (limit 150)
+    moved 150 (limit 300), macros among them 0
+    removed 12
+    resized 231, threshold voltage swapped 422
+    cone of parity_q: 102 gates and sources, the same as at the start
+    eco_count: PASS
+
+.. image:: images/foil_bank_eco14.png
+
+The picture (``make bank-eco-image``) shows the 133 added cells in red, in a band between the two
+lanes' grant logic under the register files (amber), and the 150 moved cells in blue, resized
+cells that legalization shifted.
+
+``signoff run signoff/foil_bank_eco.toml`` with every check but lock, design, bench, coverage,
+mutants, gatesim, power, ir and drc (the first four were run on the RTL in bench-bank-eco-1 and
+mutants-bank-eco-1)::
+
+    FAIL  frozen       4 of 5 items passed
+            fail clock_tree: 16 changes: clkbuf_0_clk_core (was BUFx12_ASAP7_75t_L ..., is BUFx12_ASAP7_75t_SL ...) and 15 more
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.015756 ns, u_lane0.u_count_store.u_macro/rdata_out[31] to u_lane1.retry_pointer[1]; 19 of 9127 endpoints miss
+            fail hold/func/FF: -0.000879 ns, u_lock_table.entry[26].word[0] to u_lock_table.entry[5].lane/SI; 1 of 9127 endpoints miss
+    OPEN  equiv        5 of 6 items passed (parity_q, the tool: row)
+    SIGNOFF FAIL foil_bank_eco (not signed off): 16 passed; failed: frozen, slack; open: equiv
+
+Sign-off's slack equals the stage's to the tenth of a picosecond. The repair at placement had
+swapped 16 clock-tree buffers to SLVT: repair_timing's threshold-voltage moves take clock buffers.
+The stage now keeps every cell that drives a clock net, and every clock gate, during repair
+(1,605 cells). Its first session, run again with that change (bank-eco-15, stopped in its
+detailed route when the session ended), gave the same placement figures (+16.2 ps, +0.2 ps) and
+-6.7 ps on the global route, with 132 cells added and 146 moved.
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 

@@ -87,3 +87,7 @@ bench-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (design and bench onl
 mutants-bank-eco-1,2026-12-25,foil_bank_eco,672378d,sign-off (coverage and mutants only),,,,,,,,"signoff --only coverage,mutants on the next stepping's RTL: 100% lines and branches, mutants 29 of 30 and control 20 of 20; the survivor is 7, the clock-gate case argued in doc/test_plan.rst"
 bank-r5-rebuild,2026-12-25,foil_bank,505fc26,6 timing repair (GDS),7.1,,5.4,0,0,,,"the base bank from RTL to its repair stage's GDS in an empty build folder at 8 threads: detailed route 11985 2143 1438 39 21 20 20 0 as in bank-signoff-3's build; the repair stage read -0.7 ps and, after a one-cell Vt swap, +7.1 ps setup and +5.4 ps hold at the flow's extraction; not signed off again"
 bank-eco-13,2026-12-25,foil_bank,505fc26,global route (stopped),-43.4,-1419.2,0.1,,,,,"placement as bank-eco-12 (+16.2 ps at placement, 133 cells added, 150 moved); on the global route's parasitics -7.8 ps; repair there gained 1.2 ps by sizing, and the incremental global route of the 47 legalized cells' nets then read -43.4 ps over 779 endpoints, so the run was stopped before its detailed route"
+tag-signoff-4,2026-12-25,foil_tag,505fc26,sign-off (whole),33.7,0.0,7.5,0,0,1258.8,,"make signoff-run-tag on the tag rebuilt from RTL in an empty build folder at 8 threads: SIGNOFF PASS foil_tag, 29 passed, with the figures of tag-signoff-3 (32.181 mW); 2 h 46 min at -j 4 beside the bank's and the ECO's detailed routes"
+bank-eco-14,2026-12-25,foil_bank,1c49279,6 ECO (routed),-15.8,-151.9,-0.9,0,0,4445,,"second session on bank-eco-13's global route without repair there, 12 threads: detailed route 12044 2121 1604 91 13 7 0; stage extraction -18.7 ps setup and -0.9 ps hold after routing, -15.8 ps after a 16-cell Vt swap; 0 slew; 133 cells added, 150 moved (eco-count PASS)"
+bank-eco-signoff-1,2026-12-25,foil_bank,1c49279,sign-off (all but lock design bench coverage mutants gatesim power ir drc),-15.8,,-0.9,,,4445,,"SIGNOFF FAIL foil_bank_eco on bank-eco-14: 16 passed; slack fails (setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, 19 endpoints; hold -0.9 ps at FF in the lock table, 1 endpoint), frozen fails (16 clock buffers swapped to SLVT by repair at placement), equiv open on parity_q (tool: row)"
+bank-eco-15,2026-12-25,foil_bank,36ba943,global route (stopped),-6.7,-18.0,0.0,,,,,"the stage with the clock tree kept through repair: placement figures as bank-eco-12 (+16.2 ps, +0.2 ps), -6.7 ps on the global route, 132 cells added and 146 moved; stopped in its detailed route at the end of the session"
