@@ -17,42 +17,43 @@ the spine and the middle channel (green shading), and the monitor keep-out (red 
 supply mesh and the wiring are left out.
 
 **Status: the base revision is signed off at every level (SIGNOFF PASS: foil_bank in
-bank-signoff-3, foil_tag in tag-signoff-3, foil in foil-signoff-4), and every own check passes
-on those layouts. The next stepping (ECO revision) is specified, modelled, tested on both
-steppings and carried into the routed bank as a proved gate patch, but its routing did not
-converge, so it is not signed off and release 1.0 is not declared.** The figures below come from commit `5bb5413`
-(foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3), and the
-clean-checkout run clean-signoff-2 at `379eec4` gave each of them again; runs/runs.csv
-gives each run's commit and runs/signoff.csv the recorded sign-off figures. The ECO column's
-figures come from `8c51dfe` (bank-eco-7, eco-equiv-2) and `4b7d4c5` (ci-fresh-5). RTL freeze is at
-`2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst)
-rebuilt every level from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with
-flat timing, the scan shift simulations, the four-state simulation, check_targets and
-check_floorplan passing, all with the figures of the signed-off runs. Its top sign-off and flat
-timing were run again on the same build after the first attempt died with a session; the
-whole took 5 h 9 min.
+bank-signoff-3, foil_tag in tag-signoff-3 and again in tag-signoff-4, foil in foil-signoff-4),
+and every own check passes on those layouts. The next stepping (ECO revision) is specified,
+modelled, tested on both steppings, carried into the routed bank as a proved gate patch and
+routed clean (bank-eco-14), within the limits on cells added and moved; its sign-off fails on
+setup (-15.8 ps) and hold (-0.9 ps) and on the frozen clock tree, so it is not signed off and
+release 1.0 is not declared.** The base figures come from commit `5bb5413` (foil-signoff-4,
+flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the clean-checkout run
+clean-signoff-2 at `379eec4` gave each of them again, and tag-signoff-4 at `505fc26` the tag's.
+The ECO column's figures come from `1c49279` (bank-eco-14, bank-eco-signoff-1) and `672378d`
+(bench-steppings-1, bench-bank-eco-1, mutants-bank-eco-1). runs/runs.csv gives each run's
+commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at `2e6938b`. A `make
+signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt
+every level from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
+timing, the scan shift simulations, the four-state simulation, check_targets and
+check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 min.
 
 ## Targets and results
 
 | target | limit | base revision | run | ECO revision |
 |---|---|---|---|---|
-| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not built |
-| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | no flop added; 136 cells added a bank |
-| cells added / moved per bank by the ECO | 150 / 300 | | | 136 added, 0 moved, 12 removed at placement (bank-eco-7); routing not finished |
+| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not counted (the ECO top is not built) |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-1); no flop added |
+| cells added / moved per bank by the ECO | 150 / 300 | | | 133 added, 150 moved, 12 removed (`make eco-count`, bank-eco-14) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
 | rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 on the RTL (bench, stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
-| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | not run |
-| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | not run |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | estimated at placement: setup -313.4 ps, hold +4.5 ps (bank-eco-7); not routed |
-| foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2 | frozen |
+| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | bank: 100% lines and branches on the next stepping (mutants-bank-eco-1); top not run |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | bank 29/30 and 20/20 (mutants-bank-eco-1; survivor 7 argued) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | **setup -15.8 ps at SS (19 endpoints), hold -0.9 ps at FF (1 endpoint)**, 0 slews over (bank-eco-signoff-1) |
+| foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | not built |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: detailed route 0 violations, lvs passes, drc not finished (bank-eco-14, bank-eco-signoff-1) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -89,32 +90,33 @@ hand-off) are estimates.
 
 ## What is open
 
-- The ECO revision's layout (runs/bank_eco.rst). `make bank-eco` derives a 136-cell gate patch
-  from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank without
-  moving a cell, and routes it incrementally. Sign-off's equivalence proves the placed patch
-  equal to the next stepping at every register and macro pin but parity_q, whose unchanged
-  XOR trees it leaves undecided (a `tool:` row in signoff/pending; `make eco-count` checks that
-  their gates are the base layout's). The detailed route did not converge: M1 and M2 spacing
-  violations stayed at about 700 and 1,050 through four iterations, and the cause is not found.
-  The count loop also loses time: the placement estimate reads -313.4 ps, and a fresh synthesis of
-  the next stepping is already 62 ps slower than the base's. Not yet run on the ECO: extraction,
-  the threshold-voltage swap, GDS, views, the sign-off runs of `signoff/foil_bank_eco.toml` and
-  `signoff/foil_eco.toml`, flat timing, scan shift and `make handoff-eco`. The make rules and
-  configurations for all of them are in place (mk/eco.mk, mk/signoff.mk).
+- The ECO revision's sign-off (runs/bank_eco.rst). `make bank-eco` derives a 124-cell gate
+  patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
+  repairs setup at placement, routes every net again from the global route's guides, and swaps
+  threshold voltages on the routed database. bank-eco-14 routed clean (12,044 violations to 0 in
+  seven iterations) with 133 cells added and 150 moved, and its sign-off (bank-eco-signoff-1,
+  every check but lock, design, bench, coverage, mutants, gatesim, power, ir and drc) fails:
+  setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, through two x1 patch
+  gates (eco_19, eco_47) with 10 and 8 loads that the kit has no larger size of; hold -0.9 ps at
+  FF at one lock-table scan input; and the frozen clock tree, whose 16 buffers the repair at
+  placement swapped to SLVT. The stage now keeps the tree through repair (bank-eco-15 read the
+  same placement figures and -6.7 ps on the global route, and was stopped in its detailed route
+  when the session ended). The pending rows give each figure and cause. Sign-off's equivalence
+  proves the patch at every register and macro pin but parity_q (a `tool:` row; `make
+  eco-count` checks that its gates are the base layout's). Not yet run on the ECO: the bank's
+  drc, ir, power and gatesim, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
+  timing, the ECO bank's scan shift and `make handoff-eco`. The make rules and configurations
+  for all of them are in place (mk/eco.mk, mk/signoff.mk).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
   grant, and needs an engine credit, where the requirement names neither (design review, ECO-1
   and ECO-2); the reading must be accepted before the ECO revision is handed over.
 - Margins: flat setup +2.7 ps on the engine ports into the tag partition and hold +1.1 ps at FF;
   the causes are in runs/foil_signoff.rst, Margins. No fix was made in this revision.
-- On the next stepping's RTL (CI, ci-fresh-5) mutants reached 28 of 30 and 19 of 20. Survivor 29
-  (a lock-table pixel hit stuck at 0) is now caught by the arrivals on held pixels in
-  `arrival_grant`, and survivor 102 (the pending-engine word compare in retry_eligible stuck at
-  1) by the retry rotation in `tablefull`, whose lists the next stepping now builds behind a full
-  table. Sign-off's mutant check then gives 29 of 30 and 20 of 20. Survivor 7 is the clock-gate
-  case argued in doc/test_plan.rst.
+- On the next stepping's RTL, sign-off's mutant check gives 29 of 30 and 20 of 20
+  (mutants-bank-eco-1); survivor 7 is the clock-gate case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds two `tool:` rows. The netlist that sign-off writes for the bank's
+- signoff/pending holds the ECO bank's slack and frozen misses above, and two `tool:` rows. The netlist that sign-off writes for the bank's
   mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
   as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
@@ -136,7 +138,7 @@ Debian for `make model`.
 | `make bank-repair-gds` | the timing repair on the bank's routed database, and its GDS (the top takes none) |
 | `make eco-rtl`, `make eco-lint`, `make eco-unit` | the next stepping's patch applied to a copy of the RTL, its lint and the bank unit test on it |
 | `make tb-steppings` | every bench run on both steppings (also a CI step) |
-| `make bank-eco`, `make bank-eco-layout`, `make eco-count` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement and routing; GDS; cells added and moved |
+| `make bank-eco`, `make bank-eco-layout`, `make eco-count`, `make bank-eco-image` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement, routing and threshold-voltage swap; GDS; cells added and moved; a picture of the added and moved cells |
 | `make handoff-eco` | the hand-off views of the ECO revision, after its top's sign-off run |
 | `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
 | `make foil-picture` | the floorplan picture above |
