@@ -307,7 +307,9 @@ mutants-bank-eco-1)::
     OPEN  equiv        5 of 6 items passed (parity_q, the tool: row)
     SIGNOFF FAIL foil_bank_eco (not signed off): 16 passed; failed: frozen, slack; open: equiv
 
-Sign-off's slack equals the stage's to the tenth of a picosecond. The repair at placement had
+A second run with ``--only drc,ir,power`` (bank-eco-signoff-phys-1) passes all three: drc with 0
+violations on 36 of the die's 100 windows, IR drop 0.91% of VDD, 39.8 mW at TT against 39.7 mW
+for the base bank. Sign-off's slack equals the stage's to the tenth of a picosecond. The repair at placement had
 swapped 16 clock-tree buffers to SLVT: repair_timing's threshold-voltage moves take clock buffers.
 The stage now keeps every cell that drives a clock net, and every clock gate, during repair
 (1,605 cells). Its first session, run again with that change (bank-eco-15, stopped in its

@@ -51,9 +51,9 @@ check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 m
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | not built |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD (bank-eco-signoff-phys-1) |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: detailed route 0 violations, lvs passes, drc not finished (bank-eco-14, bank-eco-signoff-1) |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: drc and lvs pass (bank-eco-signoff-1, bank-eco-signoff-phys-1) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -95,7 +95,7 @@ hand-off) are estimates.
   repairs setup at placement, routes every net again from the global route's guides, and swaps
   threshold voltages on the routed database. bank-eco-14 routed clean (12,044 violations to 0 in
   seven iterations) with 133 cells added and 150 moved, and its sign-off (bank-eco-signoff-1,
-  every check but lock, design, bench, coverage, mutants, gatesim, power, ir and drc) fails:
+  every check but lock, design, bench, coverage, mutants and gatesim; drc, ir and power pass) fails:
   setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, through two x1 patch
   gates (eco_19, eco_47) with 10 and 8 loads that the kit has no larger size of; hold -0.9 ps at
   FF at one lock-table scan input; and the frozen clock tree, whose 16 buffers the repair at
@@ -104,7 +104,7 @@ hand-off) are estimates.
   when the session ended). The pending rows give each figure and cause. Sign-off's equivalence
   proves the patch at every register and macro pin but parity_q (a `tool:` row; `make
   eco-count` checks that its gates are the base layout's). Not yet run on the ECO: the bank's
-  drc, ir, power and gatesim, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
+  gatesim, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
   timing, the ECO bank's scan shift and `make handoff-eco`. The make rules and configurations
   for all of them are in place (mk/eco.mk, mk/signoff.mk).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
