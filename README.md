@@ -94,8 +94,9 @@ hand-off) are estimates.
   patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
   repairs setup at placement, routes every net again from the global route's guides, and swaps
   threshold voltages on the routed database. bank-eco-14 routed clean (12,044 violations to 0 in
-  seven iterations) with 133 cells added and 150 moved, and its sign-off (bank-eco-signoff-1,
-  every check but lock, design, bench, coverage, mutants and gatesim; drc, ir and power pass) fails:
+  seven iterations) with 133 cells added and 150 moved. Its sign-off, run in two parts
+  (bank-eco-signoff-1 and bank-eco-signoff-phys-1: every check but lock, design, bench,
+  coverage, mutants and gatesim, of which drc, ir and power pass), fails:
   setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, through two x1 patch
   gates (eco_19, eco_47) with 10 and 8 loads that the kit has no larger size of; hold -0.9 ps at
   FF at one lock-table scan input; and the frozen clock tree, whose 16 buffers the repair at
@@ -104,7 +105,7 @@ hand-off) are estimates.
   when the session ended). The pending rows give each figure and cause. Sign-off's equivalence
   proves the patch at every register and macro pin but parity_q (a `tool:` row; `make
   eco-count` checks that its gates are the base layout's). Not yet run on the ECO: the bank's
-  gatesim, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
+  gatesim and whole sign-off run, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
   timing, the ECO bank's scan shift and `make handoff-eco`. The make rules and configurations
   for all of them are in place (mk/eco.mk, mk/signoff.mk).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
