@@ -92,3 +92,4 @@ bank-eco-14,2026-12-25,foil_bank,1c49279,6 ECO (routed),-15.8,-151.9,-0.9,0,0,44
 bank-eco-signoff-1,2026-12-25,foil_bank,1c49279,sign-off (all but lock design bench coverage mutants gatesim power ir drc),-15.8,,-0.9,,,4445,,"SIGNOFF FAIL foil_bank_eco on bank-eco-14: 16 passed; slack fails (setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, 19 endpoints; hold -0.9 ps at FF in the lock table, 1 endpoint), frozen fails (16 clock buffers swapped to SLVT by repair at placement), equiv open on parity_q (tool: row)"
 bank-eco-15,2026-12-25,foil_bank,36ba943,global route (stopped),-6.7,-18.0,0.0,,,,,"the stage with the clock tree kept through repair: placement figures as bank-eco-12 (+16.2 ps, +0.2 ps), -6.7 ps on the global route, 132 cells added and 146 moved; stopped in its detailed route at the end of the session"
 bank-eco-signoff-phys-1,2026-12-25,foil_bank,1c49279,sign-off (drc ir power only),,,,,0,,,"signoff --only drc,ir,power on bank-eco-14: drc passes (0 violations on 36 of 100 windows), IR 0.91% VDD (6.36 mV), 39.8 mW at TT"
+ci-fresh-7,2026-12-25,all,0386f40,make check in a fresh clone with an empty HOME,,,,,,,,"HOME empty, CI=true bash .ci/run: every step passed in 2551 s with the machine otherwise idle after the first 15 minutes (an ECO drc run beside it); the four sign-off runs of lock, design, bench, coverage and mutants took 2395 to 2551 s"
