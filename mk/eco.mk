@@ -38,7 +38,8 @@ eco-unit: eco-rtl
 # swaps threshold voltages on the routed database, which mends setup without new cells or wires.
 ECO_BANK_SYNTH := $(BUILD)/foil_bank/results/asap7/foil_bank/eco_synth
 ECO_BANK := $(BUILD)/foil_bank/results/asap7/foil_bank/eco
-ECO_BANK_FINAL := $(ECO_BANK)
+ECO_BANK_FIX := $(BUILD)/foil_bank/results/asap7/foil_bank/eco_fix
+ECO_BANK_FINAL := $(ECO_BANK_FIX)
 ECO_BANK_RTL = $(foreach file,$(bank_RTL),$(abspath $(ECO_RTL))/$(notdir $(file)))
 ECO_GATES := $(ECO_DIR)/foil_bank_gates.tcl
 
@@ -75,15 +76,34 @@ bank-eco-steps:
 	$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \
 		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR)
 
-bank-eco-layout: bank-eco
+# LAST VIOLATIONS, ON THE ROUTED DATABASE
+# The ECO stage's routed bank gets its clock tree's threshold voltages back from the base layout,
+# and setup and hold repair on its extracted parasitics; the new and resized cells' nets are
+# routed again beside the wires that stay, extracted, and finished as in the ECO stage.
+.PHONY: bank-eco-fix bank-eco-fix-steps
+bank-eco-fix: bank-eco
+	$(FOIL_STAGE) $(bank_STAMPS)/eco_fix \
+		"$(addprefix $(ECO_BANK)/6_final.,odb spef) $(ECO_BANK)/6_eco_base_cells.txt $(addprefix flow/foil_bank/eco,_fix.tcl _common.tcl _finish.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
+		"$(call section_bank,FINISHING) $(foreach file,$(bank_CONFIGS),$(file):PLACEMENT $(file):ROUTING)" \
+		"$(addprefix $(ECO_BANK_FIX)/6_final.,odb def v spef sdc)" \
+		$(MAKE) --no-print-directory bank-eco-fix-steps
+
+bank-eco-fix-steps:
+	$(bank_FLOW) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix \
+		FOIL_ECO_ROUTED=$(CURDIR)/$(ECO_BANK)
+	test -f $(ECO_BANK_FIX)/6_eco_routed.spef
+	$(bank_FLOW) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/foil_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \
+		FOIL_ECO_FROM=$(CURDIR)/$(bank_REPAIR)
+
+bank-eco-layout: bank-eco-fix
 	$(FOIL_STAGE) $(bank_STAMPS)/eco_gds \
 		"$(ECO_BANK_FINAL)/6_final.def" \
 		"$(call section_bank,FINISHING)" "$(ECO_BANK_FINAL)/6_final.gds" \
-		$(bank_FLOW) FLOW_VARIANT=eco do-gds
+		$(bank_FLOW) FLOW_VARIANT=eco_fix do-gds
 
 # Picture of the ECO bank for the run record: new cells red, moved cells blue
 .PHONY: bank-eco-image
-bank-eco-image: bank-eco
+bank-eco-image: bank-eco-fix
 	$${PYTHON_EXE:-python3} scripts/eco_picture --start $(bank_REPAIR)/6_final.def --end $(ECO_BANK_FINAL)/6_final.def \
 		$(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef),--lef $(lef)) --png $(BUILD)/foil_bank/foil_bank_eco.png
 
@@ -93,7 +113,7 @@ bank-eco-views: bank-eco-layout
 		$(FOIL_STAGE) $(bank_STAMPS)/views_eco_$$corner \
 			"$(ECO_BANK_FINAL)/6_final.odb $(ECO_BANK_FINAL)/6_final.spef $(bank_SDC) flow/common/write_views.tcl flow/common/asap7_rc.tcl" \
 			"$(bank_SECTIONS)" "$(BUILD)/foil_bank/views_eco/foil_bank_$$corner.lib $(BUILD)/foil_bank/views_eco/foil_bank.lef" \
-			$(bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			$(bank_FLOW) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner FOIL_VIEW_STAGE=6_final FOIL_VIEW_DIR=$(CURDIR)/$(BUILD)/foil_bank/views_eco || exit 1; \
 	done
 
@@ -114,9 +134,9 @@ ECO_TOP = $(FOIL_BUILD)/results/asap7/foil/eco
 .PHONY: foil-eco-gds
 foil-eco-gds: bank-eco-views
 	$(FOIL_STAGE) $(FOIL_BUILD)/stamps/eco_gds \
-		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS)" \
+		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK_FINAL)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS)" \
 		"" "$(ECO_TOP)/6_final.gds" \
 		bash -c 'mkdir -p $(ECO_TOP) $(FOIL_BUILD)/logs/asap7/foil/eco $(FOIL_BUILD)/reports/asap7/foil/eco && cp $(addprefix $(FOIL_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP)/ && \
 		rm -f $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt && \
-		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_GDS=$(abspath $(ECO_BANK)/6_final.gds) \
+		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_GDS=$(abspath $(ECO_BANK_FINAL)/6_final.gds) \
 			BANK_VIEWS=$(abspath $(BUILD)/foil_bank/views_eco) do-gds'

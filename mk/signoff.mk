@@ -122,7 +122,7 @@ signoff-eco-count: signoff-build-bank-eco
 # The ECO's chains are the base's: the new gates hold no flop.
 signoff-scan-bank-eco: signoff-build-bank-eco
 	$(call signoff_step,scan_shift_sim/foil_bank_eco,scripts/scan_shift_sim foil_bank \
-		--netlist $(ECO_BANK)/6_final.odb --chains $(SIGNOFF_BANK)/scan_chains.tsv \
+		--netlist $(ECO_BANK_FINAL)/6_final.odb --chains $(SIGNOFF_BANK)/scan_chains.tsv \
 		--out $(BUILD)/checks/scan_foil_bank_eco)
 
 signoff-flat-timing-eco: signoff-run-top-eco

@@ -39,7 +39,7 @@ handoff-$(1):
 endef
 
 $(eval $(call handoff_rules,base,$(FOIL_BUILD)/results/asap7/foil/base,$(BUILD)/signoff/foil,$(FOIL_BANK_VIEWS),$(BUILD)/foil_bank/results/asap7/foil_bank/repair))
-$(eval $(call handoff_rules,eco,$(FOIL_BUILD)/results/asap7/foil/eco,$(BUILD)/signoff/foil_eco,$(BUILD)/foil_bank/views_eco,$(BUILD)/foil_bank/results/asap7/foil_bank/eco))
+$(eval $(call handoff_rules,eco,$(FOIL_BUILD)/results/asap7/foil/eco,$(BUILD)/signoff/foil_eco,$(BUILD)/foil_bank/views_eco,$(BUILD)/foil_bank/results/asap7/foil_bank/eco_fix))
 
 .PHONY: handoff
 handoff: handoff-base handoff-eco

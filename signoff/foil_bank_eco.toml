@@ -3,8 +3,8 @@ design = "designs/foil_bank_eco.json"
 
 [files]
 synth = "build/foil_bank/results/asap7/foil_bank/eco_synth/1_2_yosys.v"
-odb = "build/foil_bank/results/asap7/foil_bank/eco/6_final.odb"
-gds = "build/foil_bank/results/asap7/foil_bank/eco/6_final.gds"
+odb = "build/foil_bank/results/asap7/foil_bank/eco_fix/6_final.odb"
+gds = "build/foil_bank/results/asap7/foil_bank/eco_fix/6_final.gds"
 
 # The ECO starts from the base revision's final bank. Its gates may replace logic, so the
 # netlist and placement change; the macros stand where they stood (scripts/eco_count), and the

@@ -46,7 +46,7 @@ load_ff = 5.0
 [[macro]]
 name = "foil_bank"
 lef = "$build/foil_bank/views_eco/foil_bank.lef"
-gds = "$build/foil_bank/results/asap7/foil_bank/eco/6_final.gds"
+gds = "$build/foil_bank/results/asap7/foil_bank/eco_fix/6_final.gds"
 lib = { slow = "$build/foil_bank/views_eco/foil_bank_slow.lib", typical = "$build/foil_bank/views_eco/foil_bank_typical.lib", fast = "$build/foil_bank/views_eco/foil_bank_fast.lib" }
 report = "$build/signoff/foil_bank_eco/report.json"
 

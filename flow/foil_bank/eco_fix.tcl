@@ -1,0 +1,183 @@
+# FUNCTIONAL ECO ON THE ROUTED BANK: LAST VIOLATIONS, ON THE ROUTED DATABASE
+# Run by the flow's 'run' target with FLOW_VARIANT=eco_fix after the ECO stage (eco.tcl,
+# eco_route.tcl, eco_finish.tcl). FOIL_ECO_ROUTED holds that stage's 6_final.odb and its
+# extracted 6_final.spef. The session
+#   - gives every clock-tree cell and clock gate back its threshold voltage from the base
+#     layout, since the clock tree is frozen (no new routing: the footprint stays);
+#   - repairs setup and hold on the extracted parasitics with every unchanged cell locked;
+#   - legalizes the new and resized cells, routes their nets again globally, and routes the
+#     whole bank in detail from its guides;
+#   - writes 6_eco_routed.odb and its extracted 6_eco_routed.spef, which eco_finish.tcl then
+#     times, swaps and finishes in the same flow variant.
+# bank-eco-14 routed with -15.8 ps of setup at SS (two x1 patch gates with 10 and 8 loads) and
+# -0.9 ps of hold at FF on one lock-table scan input, where the clock tree had been routed again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set routed $::env(FOIL_ECO_ROUTED)
+read_db $routed/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FOIL_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $routed/6_final.spef
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
+foil_eco_report "routed, as the ECO stage left it"
+
+# THE BASE LAYOUT'S MASTERS
+set channel [open $routed/6_eco_base_cells.txt r]
+set base [dict create]
+foreach line [split [read -nonewline $channel] \n] {
+  if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+)$} $line -> name master x y]} {
+    utl::error FLW 980 "ECO fix: cannot read \"$line\" in 6_eco_base_cells.txt."
+  }
+  dict set base $name $master
+}
+close $channel
+
+# FROZEN CLOCK TREE
+# A clock-tree cell or clock gate whose threshold voltage differs from the base layout's gets
+# the base master back; the footprint, pins and wires stay.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $base $name] || [dict get $base $name] eq $master} continue
+  set clock [string match ICG* $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock} continue
+  set was [dict get $base $name]
+  if {[foil_eco_footprint $was] ne [foil_eco_footprint $master]} {
+    utl::error FLW 981 "ECO fix: clock-tree cell $name changed footprint, from $was to $master."
+  }
+  replace_cell $name $was
+  incr restored
+}
+utl::info FLW 982 "ECO fix: $restored clock-tree cells given back their base threshold voltage."
+foil_eco_report "with the clock tree's threshold voltages restored"
+
+# REPAIR
+# Only what fails, on the extracted parasitics (a changed net is estimated from placement):
+# setup by sizing first and by buffers and clones after, then hold. Every placed cell is locked;
+# new and resized cells are legalized after, each other cell keeping its place. Buffer removal
+# is left out: it reads the routed nets' global routes, and stopped on one (RSZ-0074).
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [foil_eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+# Repair estimates the nets that it changes from placement: with the incremental global route
+# open and no estimate named, it took the routed nets' guides and stopped (RSZ-0074). The
+# estimate replaces every net's parasitics (bank-eco-14 then read +18.6 ps for -15.8), so the
+# extracted parasitics are read again over it, and stand on every net that repair leaves alone.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $routed/6_final.spef
+}
+foil_eco_report "with the extracted parasitics read again over the estimate"
+foil_eco_keep_parity 1
+foil_eco_keep_clock 1
+# Margins in ps: the nets that repair adds or changes carry only a placement estimate until
+# they are routed and extracted again.
+set setup_ps 5
+set hold_ps 3
+set margin [expr {$setup_ps * 1e-12}]
+set hold_margin [expr {$hold_ps * 1e-12}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[sta::worst_slack_cmd max] < $margin} {
+  repair_timing -setup -setup_margin $setup_ps -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  foil_eco_report "after sizing on the routed parasitics"
+}
+if {[sta::worst_slack_cmd max] < $margin} {
+  repair_timing -setup -setup_margin $setup_ps -skip_pin_swap -skip_buffer_removal
+  foil_eco_report "after buffering on the routed parasitics"
+}
+# Clones and buffers change the loads of the nets ahead of them: repair_design mends any slew or
+# load that goes over its limit (bank-eco-14's repair left ten slews over on the estimate).
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+  foil_eco_report "after repair_design on the routed parasitics"
+}
+if {[sta::worst_slack_cmd min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_ps -allow_setup_violations
+  foil_eco_report "after hold repair on the routed parasitics"
+}
+foil_eco_keep_parity 0
+foil_eco_keep_clock 0
+foreach inst $locked {
+  set name [$inst getName]
+  if {[lindex [dict get $before $name] 0] ne [foil_eco_footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING OF WHAT CHANGED
+set changed 0
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    set now [list [foil_eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+    if {[dict get $before $name] eq $now} continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+global_route -end_incremental
+utl::info FLW 983 "ECO fix: $changed cells new, resized or moved; wires of $touched nets removed."
+# Every other signal wire goes too, and the bank is routed in detail from its guides, as in the
+# ECO stage. With the other wires kept, around 20 changed cells of bank-eco-14, the detailed
+# router left 690 M1 and about 1,100 M2 spacing violations after its first pass and the same
+# after its second (2,754, then 1,876 in all), as kept wires had in bank-eco-7 and bank-eco-10.
+set bare 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr bare
+  }
+}
+utl::info FLW 984 "ECO fix: wires of $bare more nets removed; their guides stay."
+write_db $::env(RESULTS_DIR)/6_eco_fix_grt.odb
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_fix_antennas.log
+
+# ROUTED DATABASE, timed and finished by eco_finish.tcl
+file copy -force $routed/6_eco_base_cells.txt $::env(RESULTS_DIR)/6_eco_base_cells.txt
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_routed.spef
