@@ -95,3 +95,4 @@ bank-eco-signoff-phys-1,2026-12-25,foil_bank,1c49279,sign-off (drc ir power only
 ci-fresh-7,2026-12-25,all,0386f40,make check in a fresh clone with an empty HOME,,,,,,,,"HOME empty, CI=true bash .ci/run: every step passed in 2551 s with the machine otherwise idle after the first 15 minutes (an ECO drc run beside it); the four sign-off runs of lock, design, bench, coverage and mutants took 2395 to 2551 s"
 bank-eco-16,2026-12-26,foil_bank,36ba943+,global route (stopped),-47.2,,-0.3,,,,,"the stage with the patch's AOI22x1 gates of more than six loads split into copies of five loads each (6 copies, 130 cells after the patch): +10.6 ps setup after the second repair round at placement, -47.2 ps on the global route through eco_39 (AO22x2, 21 loads, 98.8 ps) and lane 1's wake mark; stopped in its detailed route, and the split dropped"
 eco-fix-trial-1,2026-12-26,foil_bank,36ba943+,6 ECO fix on bank-eco-14 (stopped),9.7,,3.6,,1876,,,"repair on bank-eco-14's extracted parasitics, 4 threads: 16 clock-tree cells back to LVT; setup -15.8 to +9.7 ps at the estimate by sizing and 4 clones; hold -1.0 to +3.6 ps by 3 buffers; with every other wire kept the detailed route left 2754 then 1876 violations (690 M1 and about 1,100 M2 spacing in both), as bank-eco-7 had; stopped"
+bank-eco-17,2026-12-26,foil_bank,36ba943,6 ECO (routed),-19.9,,-0.3,0,0,,,"make bank-eco THREADS=10 with the clock tree kept through repair (the scripts of bank-eco-15): +16.2 ps at placement, -6.7 ps on the global route, detailed route 12691 2136 1611 68 23 19 19 0; -24.8 ps setup and -0.3 ps hold after routing, -19.9 ps after a 16-cell Vt swap (u_lane0.operation_word[1] to u_lane1.wake_mark[20] through eco_39, AO22x2 with 21 loads); 0 slew; 132 cells added, 146 moved"

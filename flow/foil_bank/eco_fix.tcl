@@ -32,6 +32,9 @@ if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
 set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $pad -right $pad
 foil_eco_report "routed, as the ECO stage left it"
+# The flow's steps bar these cells themselves; a session of its own has to as well (without it,
+# repair cloned gates as AOI22xp33 and AOI21xp5 and added HB4xp67 delay cells).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # THE BASE LAYOUT'S MASTERS
 set channel [open $routed/6_eco_base_cells.txt r]
@@ -72,18 +75,19 @@ foil_eco_report "with the clock tree's threshold voltages restored"
 # REPAIR
 # Only what fails, on the extracted parasitics (a changed net is estimated from placement):
 # setup by sizing first and by buffers and clones after, then hold. Every placed cell is locked;
-# new and resized cells are legalized after, each other cell keeping its place. Buffer removal
-# is left out: it reads the routed nets' global routes, and stopped on one (RSZ-0074).
+# new and resized cells are legalized after, each other cell keeping its place.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [foil_eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
-# Repair estimates the nets that it changes from placement: with the incremental global route
-# open and no estimate named, it took the routed nets' guides and stopped (RSZ-0074). The
-# estimate replaces every net's parasitics (bank-eco-14 then read +18.6 ps for -15.8), so the
-# extracted parasitics are read again over it, and stand on every net that repair leaves alone.
+# Repair estimates the nets that it changes from placement. The estimate replaces every net's
+# parasitics (bank-eco-14 then read +18.6 ps for -15.8), so the extracted parasitics are read
+# again over it, and stand on every net that repair leaves alone. The incremental global route
+# is open through repair, so that it takes every net that repair changes again (opened after,
+# it crashed in repair's first resize); with it open, repair_design and repair_timing's buffer
+# removal took the routed nets' guides for their trees and stopped (RSZ-0074), so neither runs.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $routed/6_final.spef
@@ -93,8 +97,8 @@ foil_eco_keep_parity 1
 foil_eco_keep_clock 1
 # Margins in ps: the nets that repair adds or changes carry only a placement estimate until
 # they are routed and extracted again.
-set setup_ps 5
-set hold_ps 3
+set setup_ps 10
+set hold_ps 4
 set margin [expr {$setup_ps * 1e-12}]
 set hold_margin [expr {$hold_ps * 1e-12}]
 set locked {}
@@ -112,12 +116,33 @@ if {[sta::worst_slack_cmd max] < $margin} {
   repair_timing -setup -setup_margin $setup_ps -skip_pin_swap -skip_buffer_removal
   foil_eco_report "after buffering on the routed parasitics"
 }
-# Clones and buffers change the loads of the nets ahead of them: repair_design mends any slew or
-# load that goes over its limit (bank-eco-14's repair left ten slews over on the estimate).
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design
-  foil_eco_report "after repair_design on the routed parasitics"
+# A clone takes a small size of its gate (an AO22x1 with ten loads read 430 ps of slew, over the
+# 320 ps limit, and repair_design cannot run here): each clone gets its footprint's largest
+# drive in SLVT, as the gates that it copies have on these paths.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clone* [$inst getName]] || [dict exists $before [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x(p?)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family point size suffix vt]} {
+    utl::error FLW 985 "ECO fix: cannot read the size of $master."
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}x(\\d+)${suffix}_ASAP7_75t_SL\$" [$candidate getName] -> drive] && $drive > $best_size} {
+        set best [$candidate getName]
+        set best_size $drive
+      }
+    }
+  }
+  if {$best ne "" && $best ne $master} {
+    replace_cell [$inst getName] $best
+    incr upsized
+  }
 }
+utl::info FLW 986 "ECO fix: $upsized clones given their footprint's largest drive."
+foil_eco_report "with the clones at their largest drive"
 if {[sta::worst_slack_cmd min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_ps -allow_setup_violations
   foil_eco_report "after hold repair on the routed parasitics"
@@ -135,6 +160,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+# Slews and loads on the placement estimate of the legalized cells, for the log: repair_design
+# cannot run here, and the routed bank's slews are counted after extraction.
+estimate_parasitics -placement
+foil_eco_report "legalized, every net estimated from placement"
 
 # ROUTING OF WHAT CHANGED
 set changed 0
