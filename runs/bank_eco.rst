@@ -10,13 +10,18 @@ and carries the grant on arrival into it as a gate patch. ``make bank-eco`` runs
   the patch attaches to by simulation (register names are common to both netlists), writes the
   patch as Tcl, and checks the patched netlist against the ECO synthesis at every register, macro
   pin and output over 2048 random states, half of them with free operation-kind codes.
-- ``bank-eco`` runs two sessions. flow/foil_bank/eco.tcl opens an incremental global route,
-  applies the patch, places the new gates with every other cell locked, repairs setup at
-  placement, closes the global route, removes every signal wire (the guides stay) and writes
-  ``6_eco_grt.odb``. flow/foil_bank/eco_route.tcl reads it, times the bank on the global route's
-  parasitics, repairs there in up to three rounds within the cells still allowed (150 added,
-  300 moved), routes every net in detail from its guides, extracts, and swaps threshold voltages
+- ``bank-eco`` runs three sessions. flow/foil_bank/eco.tcl opens an incremental global route,
+  applies the patch, places the new gates with every other cell locked, repairs setup and hold
+  at placement with the clock tree and parity_q's cone kept, closes the global route, removes
+  every signal wire (the guides stay) and writes ``6_eco_grt.odb``. flow/foil_bank/eco_route.tcl
+  times the bank on the global route's parasitics, routes every net in detail from its guides
+  and extracts. flow/foil_bank/eco_finish.tcl times the routed bank and swaps threshold voltages
   on failing paths, which keeps footprints and wires.
+- ``bank-eco-fix`` (flow/foil_bank/eco_fix.tcl, then eco_finish.tcl again) mends the last
+  violations on the routed bank: it gives clock-tree cells back their base threshold voltage,
+  repairs setup and hold on the extracted parasitics with every unchanged cell locked, legalizes
+  the new and resized cells, routes the bank again from its guides and extracts. Its
+  ``eco_fix/6_final.*`` is the ECO bank that the views, the GDS and sign-off read.
 - ``bank-eco-image`` (scripts/eco_picture) draws the ECO bank's cells from its DEF, with the
   cells that the ECO added in red and the existing cells that it moved in blue.
 
@@ -315,6 +320,66 @@ The stage now keeps every cell that drives a clock net, and every clock gate, du
 (1,605 cells). Its first session, run again with that change (bank-eco-15, stopped in its
 detailed route when the session ended), gave the same placement figures (+16.2 ps, +0.2 ps) and
 -6.7 ps on the global route, with 132 cells added and 146 moved.
+
+Split gates (bank-eco-16, dropped)
+----------------------------------
+
+A trial split each new AOI22x1 with more than six loads into copies of five loads each, since
+the kit has no larger AOI22 (6 copies, 130 cells after the patch). Repair at placement then read
++10.6 ps, and the global route -47.2 ps, on a path through eco_39 (AO22x2 with 21 loads, 98.8 ps)
+into lane 1's wake mark. The run was stopped in its detailed route and the split dropped.
+
+The placement estimate replaces every net's parasitics
+------------------------------------------------------
+
+eco.tcl reads the base layout's SPEF and then calls ``estimate_parasitics -placement``, in the
+belief that the SPEF stands on the nets that the patch leaves alone. It does not: on bank-eco-14's
+routed database, the same two steps took the worst setup slack from -15.8 ps (extracted) to
++18.6 ps (estimated everywhere). Repair at placement therefore works on estimates for the whole
+bank: the routed bank read 35 ps below them in bank-eco-14 (+16.2 to -18.7 ps), 41 ps in
+bank-eco-17 (+16.2 to -24.8 ps) and 58 ps in bank-eco-11. Reading
+the SPEF again after the estimate gives back the extracted figures (-15.8 ps); the last-violations
+stage does that.
+
+Routed ECO bank (bank-eco-17)
+-----------------------------
+
+``make bank-eco THREADS=10`` with the clock tree kept through repair (the scripts of
+bank-eco-15) gave bank-eco-15's figures up to the global route (+16.2 ps at placement, -6.7 ps on
+the global route, 132 cells added and 146 moved), then::
+
+    detailed route 12,691 2,136 1,611 68 23 19 19 0
+    ECO after routing:
+    worst slack max -24.8
+    worst slack min -0.3
+    ECO Vt swap, pass 1: 15 cells, setup -19.9 ps
+    ECO final: 0 slew, 0 capacitance violations
+
+The worst path runs from lane 0's operation word through eco_39 (AO22x2, 21 loads, 90.8 ps) and
+lane 1's grant cofactor into lane 1's wake mark; the hold miss is the lock-table scan input of
+bank-eco-14 (entry 26's word to entry 5), now -0.3 ps.
+
+Repair on the routed bank (eco-fix-trial-1 and bank-eco-fix)
+-------------------------------------------------------------
+
+A first trial of the last-violations stage on bank-eco-14's routed database (4 threads) gave the
+16 clock-tree cells their LVT masters back, and on the extracted parasitics took setup from
+-15.8 to +9.7 ps by sizing and four clones and hold from -1.0 to +3.6 ps by three buffers. With
+every other wire kept, the detailed router then left 2,754 violations after its first pass and
+1,876 after its second, 690 of them M1 and about 1,100 M2 spacing both times: the signature of
+bank-eco-7 below. The stage therefore routes the bank again from its guides, as the ECO stage
+does.
+
+Three findings shaped the stage before its run on bank-eco-17:
+
+- With the incremental global route open, ``repair_design`` and repair_timing's buffer removal
+  took the routed nets' guides for their trees and stopped (RSZ-0074); opened after repair, the
+  global route crashed in repair's first resize (a callback on the swapped master). The route is
+  open through repair, and neither of the two runs.
+- The session read the design without the flow's list of barred cells, so repair cloned gates as
+  AOI22xp33 and AOI21xp5 and added HB4xp67 delay cells; the list is now set.
+- A clone took a small size of its gate: an AO22x1 clone of eco_39 drove ten loads at 430 ps of
+  slew, over the 320 ps limit. Clones now take their footprint's largest drive in SLVT.
 
 First routing attempt (bank-eco-7)
 ----------------------------------

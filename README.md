@@ -139,7 +139,7 @@ Debian for `make model`.
 | `make bank-repair-gds` | the timing repair on the bank's routed database, and its GDS (the top takes none) |
 | `make eco-rtl`, `make eco-lint`, `make eco-unit` | the next stepping's patch applied to a copy of the RTL, its lint and the bank unit test on it |
 | `make tb-steppings` | every bench run on both steppings (also a CI step) |
-| `make bank-eco`, `make bank-eco-layout`, `make eco-count`, `make bank-eco-image` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement, routing and threshold-voltage swap; GDS; cells added and moved; a picture of the added and moved cells |
+| `make bank-eco`, `make bank-eco-fix`, `make bank-eco-layout`, `make eco-count`, `make bank-eco-image` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement, routing and threshold-voltage swap; the last violations repaired on the routed bank's extracted parasitics and the bank routed again; GDS; cells added and moved; a picture of the added and moved cells |
 | `make handoff-eco` | the hand-off views of the ECO revision, after its top's sign-off run |
 | `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
 | `make foil-picture` | the floorplan picture above |
