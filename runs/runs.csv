@@ -96,3 +96,5 @@ ci-fresh-7,2026-12-25,all,0386f40,make check in a fresh clone with an empty HOME
 bank-eco-16,2026-12-26,foil_bank,36ba943+,global route (stopped),-47.2,,-0.3,,,,,"the stage with the patch's AOI22x1 gates of more than six loads split into copies of five loads each (6 copies, 130 cells after the patch): +10.6 ps setup after the second repair round at placement, -47.2 ps on the global route through eco_39 (AO22x2, 21 loads, 98.8 ps) and lane 1's wake mark; stopped in its detailed route, and the split dropped"
 eco-fix-trial-1,2026-12-26,foil_bank,36ba943+,6 ECO fix on bank-eco-14 (stopped),9.7,,3.6,,1876,,,"repair on bank-eco-14's extracted parasitics, 4 threads: 16 clock-tree cells back to LVT; setup -15.8 to +9.7 ps at the estimate by sizing and 4 clones; hold -1.0 to +3.6 ps by 3 buffers; with every other wire kept the detailed route left 2754 then 1876 violations (690 M1 and about 1,100 M2 spacing in both), as bank-eco-7 had; stopped"
 bank-eco-17,2026-12-26,foil_bank,36ba943,6 ECO (routed),-19.9,,-0.3,0,0,,,"make bank-eco THREADS=10 with the clock tree kept through repair (the scripts of bank-eco-15): +16.2 ps at placement, -6.7 ps on the global route, detailed route 12691 2136 1611 68 23 19 19 0; -24.8 ps setup and -0.3 ps hold after routing, -19.9 ps after a 16-cell Vt swap (u_lane0.operation_word[1] to u_lane1.wake_mark[20] through eco_39, AO22x2 with 21 loads); 0 slew; 132 cells added, 146 moved"
+bank-eco-fix-1,2026-12-26,foil_bank,1feab76,6 ECO fix (routed),5.0,0.0,4.6,0,0,,,"make bank-eco-fix THREADS=14 on bank-eco-17: on the extracted parasitics sizing (75 cells), 3 buffers and 4 clones (given their footprint's largest SLVT drive) took setup from -19.9 to +10.1 ps and 3 hold buffers took hold from -0.6 to +4.1 ps; the bank routed again from its guides, 12429 2245 1661 49 7 7 0; +5.0 ps setup (scan_en into a clock gate, which sign-off holds by case analysis) and +4.6 ps hold after extraction, 0 slew; eco-count PASS: 142 added, 153 moved, 12 removed"
+bank-eco-signoff-part-1,2026-12-26,foil_bank,1feab76,sign-off (frozen electrical slack only),14.3,,4.6,,,,,"signoff --only frozen,slack,electrical on bank-eco-fix-1: every item passes (setup +14.3 ps at SS, hold +4.6 ps at FF, the clock tree and macros frozen, 13 electrical items); the four pending rows of bank-eco-14's slack and clock-tree misses had nothing left under them and were removed"
