@@ -144,8 +144,10 @@ foreach inst $locked {
 write_db $::env(RESULTS_DIR)/6_eco_place.odb
 
 # TIMING AT PLACEMENT
-# The base layout's parasitics stand on the nets that the patch leaves alone; the rest are
-# estimated from placement.
+# The base layout's SPEF is read, but the placement estimate then replaces every net's
+# parasitics (on bank-eco-14's routed bank the two steps read +18.6 ps for -15.8 ps extracted),
+# so repair at placement works on estimates throughout; bank-eco-fix repairs what the routed
+# bank still misses on its extracted parasitics.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $from/6_final.spef
 }
@@ -160,8 +162,9 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -
 # The patch puts its selects on the count loop, so new gates and the cells after them are sized
 # first, and buffers and clones go in only for what sizing leaves. Every cell that keeps its
 # footprint stays locked through legalization. The estimate read 8 ps above sign-off on the base
-# layout, and the routed ECO bank 58 ps below its estimate (bank-eco-11), so eco_route.tcl
-# repairs again on the global route.
+# layout, and the routed ECO bank 35 to 58 ps below its estimate (bank-eco-11, -14 and -17);
+# repair on the global route lost more (bank-eco-13), so what is left is mended on the routed
+# bank by bank-eco-fix.
 foil_eco_keep_parity 1
 foil_eco_keep_clock 1
 # Repair reads the resized cells at their old places, so the estimate after legalization differs:

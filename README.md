@@ -19,14 +19,16 @@ supply mesh and the wiring are left out.
 **Status: the base revision is signed off at every level (SIGNOFF PASS: foil_bank in
 bank-signoff-3, foil_tag in tag-signoff-3 and again in tag-signoff-4, foil in foil-signoff-4),
 and every own check passes on those layouts. The next stepping (ECO revision) is specified,
-modelled, tested on both steppings, carried into the routed bank as a proved gate patch and
-routed clean (bank-eco-14), within the limits on cells added and moved; its sign-off fails on
-setup (-15.8 ps) and hold (-0.9 ps) and on the frozen clock tree, so it is not signed off and
-release 1.0 is not declared.** The base figures come from commit `5bb5413` (foil-signoff-4,
+modelled, tested on both steppings, carried into the routed bank as a proved gate patch, routed
+clean (bank-eco-17) and mended on the routed database (bank-eco-fix-1), within the limits on
+cells added and moved (142 and 153). Sign-off's frozen, slack and electrical checks pass on the
+ECO bank (bank-eco-signoff-part-1: setup +14.3 ps at SS, hold +4.6 ps at FF); its whole sign-off
+run, the ECO top and release 1.0 are not done (What is open).** The base figures come from commit `5bb5413` (foil-signoff-4,
 flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the clean-checkout run
 clean-signoff-2 at `379eec4` gave each of them again, and tag-signoff-4 at `505fc26` the tag's.
-The ECO column's figures come from `1c49279` (bank-eco-14, bank-eco-signoff-1) and `672378d`
-(bench-steppings-1, bench-bank-eco-1, mutants-bank-eco-1). runs/runs.csv gives each run's
+The ECO column's figures come from `1feab76` (bank-eco-17, bank-eco-fix-1,
+bank-eco-signoff-part-1), `1c49279` (bank-eco-signoff-phys-1 on the earlier bank-eco-14) and
+`672378d` (bench-steppings-1, bench-bank-eco-1, mutants-bank-eco-1). runs/runs.csv gives each run's
 commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at `2e6938b`. A `make
 signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt
 every level from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
@@ -39,21 +41,21 @@ check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 m
 |---|---|---|---|---|
 | cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not counted (the ECO top is not built) |
 | cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-1); no flop added |
-| cells added / moved per bank by the ECO | 150 / 300 | | | 133 added, 150 moved, 12 removed (`make eco-count`, bank-eco-14) |
+| cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count`, bank-eco-fix-1) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
 | rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 on the RTL (bench, stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | bank: 100% lines and branches on the next stepping (mutants-bank-eco-1); top not run |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | bank 29/30 and 20/20 (mutants-bank-eco-1; survivor 7 argued) |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | **setup -15.8 ps at SS (19 endpoints), hold -0.9 ps at FF (1 endpoint)**, 0 slews over (bank-eco-signoff-1) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +14.3 ps at SS, hold +4.6 ps at FF, 0 slews over (bank-eco-signoff-part-1: frozen, slack and electrical only) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | not built |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD (bank-eco-signoff-phys-1) |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD on bank-eco-14 (bank-eco-signoff-phys-1); not run on bank-eco-fix-1 |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: drc and lvs pass (bank-eco-signoff-1, bank-eco-signoff-phys-1) |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: drc and lvs pass on bank-eco-14 (bank-eco-signoff-1, bank-eco-signoff-phys-1); not run on bank-eco-fix-1 |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -92,22 +94,21 @@ hand-off) are estimates.
 
 - The ECO revision's sign-off (runs/bank_eco.rst). `make bank-eco` derives a 124-cell gate
   patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
-  repairs setup at placement, routes every net again from the global route's guides, and swaps
-  threshold voltages on the routed database. bank-eco-14 routed clean (12,044 violations to 0 in
-  seven iterations) with 133 cells added and 150 moved. Its sign-off, run in two parts
-  (bank-eco-signoff-1 and bank-eco-signoff-phys-1: every check but lock, design, bench,
-  coverage, mutants and gatesim, of which drc, ir and power pass), fails:
-  setup -15.8 ps at SS on lane 0's count store to lane 1's retry pointer, through two x1 patch
-  gates (eco_19, eco_47) with 10 and 8 loads that the kit has no larger size of; hold -0.9 ps at
-  FF at one lock-table scan input; and the frozen clock tree, whose 16 buffers the repair at
-  placement swapped to SLVT. The stage now keeps the tree through repair (bank-eco-15 read the
-  same placement figures and -6.7 ps on the global route, and was stopped in its detailed route
-  when the session ended). The pending rows give each figure and cause. Sign-off's equivalence
-  proves the patch at every register and macro pin but parity_q (a `tool:` row; `make
-  eco-count` checks that its gates are the base layout's). Not yet run on the ECO: the bank's
-  gatesim and whole sign-off run, the ECO top's GDS and sign-off (`signoff/foil_eco.toml`), flat
-  timing, the ECO bank's scan shift and `make handoff-eco`. The make rules and configurations
-  for all of them are in place (mk/eco.mk, mk/signoff.mk).
+  repairs at placement with the clock tree kept, routes every net again from the global route's
+  guides, and swaps threshold voltages on the routed database; bank-eco-17 routed clean at
+  -19.9 ps setup and -0.3 ps hold. `make bank-eco-fix` then repairs on the extracted parasitics
+  (sizing, 3 buffers, 4 clones, 3 hold buffers) and routes the bank again: bank-eco-fix-1 read
+  +5.0 ps setup and +4.6 ps hold after its reroute, with 142 cells added and 153 moved. Sign-off's
+  frozen, slack and electrical checks pass on it (bank-eco-signoff-part-1); its whole sign-off run
+  was started and is recorded in runs/bank_eco.rst only if it ended within the session. The
+  placement estimate of the ECO stage replaces every net's parasitics, so its repair at placement
+  works on estimates (runs/bank_eco.rst); the stage's one HB4xp67 delay cell comes from a repair
+  that ran without the flow's list of barred cells. Sign-off's equivalence proves the patch at
+  every register and macro pin but parity_q (a `tool:` row; `make eco-count` checks that its gates
+  are the base layout's). Not yet run on the ECO: the ECO top's sign-off
+  (`signoff/foil_eco.toml`), flat timing, the ECO bank's scan shift, `make handoff-eco` and the
+  `--release` runs. The make rules and configurations for all of them are in place (mk/eco.mk,
+  mk/signoff.mk).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
   grant, and needs an engine credit, where the requirement names neither (design review, ECO-1
   and ECO-2); the reading must be accepted before the ECO revision is handed over.
@@ -117,8 +118,8 @@ hand-off) are estimates.
   (mutants-bank-eco-1); survivor 7 is the clock-gate case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds the ECO bank's slack and frozen misses above, and two `tool:` rows. The netlist that sign-off writes for the bank's
-  mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
+- signoff/pending holds two `tool:` rows and the ECO top's levels row. The netlist that sign-off
+  writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
   as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
 - Release 1.0 has not been declared: the ECO revision is not signed off.
