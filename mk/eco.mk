@@ -127,16 +127,19 @@ eco-count: bank-eco-layout
 		--start-netlist $(bank_REPAIR)/6_final.v --end-netlist $(ECO_BANK_FINAL)/6_final.v --same-cone parity_q
 
 # ECO REVISION OF THE TOP
-# The top stands as it was signed off. Its GDS merges the ECO bank's layout, in the flow
-# variant eco, from the base revision's final database.
+# The top stands as it was signed off. Its database is the base top's final DEF read with the
+# ECO bank's abstract (flow/foil/eco_top.tcl), and its GDS merges the ECO bank's layout, in the
+# flow variant eco.
 ECO_TOP = $(FOIL_BUILD)/results/asap7/foil/eco
 
 .PHONY: foil-eco-gds
 foil-eco-gds: bank-eco-views
 	$(FOIL_STAGE) $(FOIL_BUILD)/stamps/eco_gds \
-		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK_FINAL)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS)" \
-		"" "$(ECO_TOP)/6_final.gds" \
-		bash -c 'mkdir -p $(ECO_TOP) $(FOIL_BUILD)/logs/asap7/foil/eco $(FOIL_BUILD)/reports/asap7/foil/eco && cp $(addprefix $(FOIL_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP)/ && \
-		rm -f $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt && \
+		"$(addprefix $(FOIL_RESULTS)/6_final.,odb def sdc) $(ECO_BANK_FINAL)/6_final.gds $(BUILD)/foil_bank/views_eco/foil_bank.lef $(FOIL_TAG_GDS) flow/foil/eco_top.tcl" \
+		"" "$(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.odb" \
+		bash -c 'mkdir -p $(ECO_TOP) $(FOIL_BUILD)/logs/asap7/foil/eco $(FOIL_BUILD)/reports/asap7/foil/eco && cp $(addprefix $(FOIL_RESULTS)/6_final.,def v sdc spef) $(ECO_TOP)/ && \
+		rm -f $(ECO_TOP)/6_final.odb $(FOIL_BUILD)/objects/asap7/foil/eco/klayout.lyt && \
+		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_VIEWS=$(abspath $(BUILD)/foil_bank/views_eco) run \
+			RUN_SCRIPT=$(CURDIR)/flow/foil/eco_top.tcl RUN_LOG_NAME_STEM=6_eco_top FOIL_ECO_TOP_DEF=$(abspath $(FOIL_RESULTS)/6_final.def) && \
 		$(FOIL_ORFS) FLOW_VARIANT=eco BANK_GDS=$(abspath $(ECO_BANK_FINAL)/6_final.gds) \
 			BANK_VIEWS=$(abspath $(BUILD)/foil_bank/views_eco) do-gds'

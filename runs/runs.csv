@@ -98,3 +98,6 @@ eco-fix-trial-1,2026-12-26,foil_bank,36ba943+,6 ECO fix on bank-eco-14 (stopped)
 bank-eco-17,2026-12-26,foil_bank,36ba943,6 ECO (routed),-19.9,,-0.3,0,0,,,"make bank-eco THREADS=10 with the clock tree kept through repair (the scripts of bank-eco-15): +16.2 ps at placement, -6.7 ps on the global route, detailed route 12691 2136 1611 68 23 19 19 0; -24.8 ps setup and -0.3 ps hold after routing, -19.9 ps after a 16-cell Vt swap (u_lane0.operation_word[1] to u_lane1.wake_mark[20] through eco_39, AO22x2 with 21 loads); 0 slew; 132 cells added, 146 moved"
 bank-eco-fix-1,2026-12-26,foil_bank,1feab76,6 ECO fix (routed),5.0,0.0,4.6,0,0,,,"make bank-eco-fix THREADS=14 on bank-eco-17: on the extracted parasitics sizing (75 cells), 3 buffers and 4 clones (given their footprint's largest SLVT drive) took setup from -19.9 to +10.1 ps and 3 hold buffers took hold from -0.6 to +4.1 ps; the bank routed again from its guides, 12429 2245 1661 49 7 7 0; +5.0 ps setup (scan_en into a clock gate, which sign-off holds by case analysis) and +4.6 ps hold after extraction, 0 slew; eco-count PASS: 142 added, 153 moved, 12 removed"
 bank-eco-signoff-part-1,2026-12-26,foil_bank,1feab76,sign-off (frozen electrical slack only),14.3,,4.6,,,,,"signoff --only frozen,slack,electrical on bank-eco-fix-1: every item passes (setup +14.3 ps at SS, hold +4.6 ps at FF, the clock tree and macros frozen, 13 electrical items); the four pending rows of bank-eco-14's slack and clock-tree misses had nothing left under them and were removed"
+scan-bank-eco-1,2026-12-26,foil_bank,e2297e3,own check: scan shift simulation,,,,,,,,"make signoff-scan-bank-eco on bank-eco-fix-1's database: SCAN SHIFT PASS, 20 chains, longest 216, every chain's bits checked through the ECO netlist"
+foil-eco-signoff-part-1,2026-12-26,foil,e2297e3,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"signoff --only frozen,slack,electrical on the ECO top (the frozen top with bank-eco-fix-1's views and GDS): slack 30 of 30 items pass (setup +31.8 ps at SS, hold +1.1 ps at FF, the base top's figures), electrical 13 of 13; frozen errors, since the ECO top's database is the base top's file (pending row foil_eco:frozen)"
+foil-eco-signoff-part-2,2026-12-26,foil,HEAD_TOP,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"the same checks after make foil-eco-gds writes the ECO top's own database (the base top's final DEF read with the ECO bank's abstract, flow/foil/eco_top.tcl): frozen 7 of 7 (netlist, placement, clock tree, ports, pins, pin order and outline as the base top's), slack 30 of 30 (+31.8 ps at SS, +1.1 ps at FF), electrical 13 of 13: SIGNOFF PARTIAL with all three passing"

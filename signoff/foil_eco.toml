@@ -7,7 +7,7 @@ build = "build"
 
 [files]
 synth = "$build/foil/synth.v"
-odb = "$build/foil/results/asap7/foil/base/6_final.odb"
+odb = "$build/foil/results/asap7/foil/eco/6_final.odb"
 gds = "$build/foil/results/asap7/foil/eco/6_final.gds"
 
 # The top and the tag partition are frozen: only the bank's layout and views change.
