@@ -100,4 +100,4 @@ bank-eco-fix-1,2026-12-26,foil_bank,1feab76,6 ECO fix (routed),5.0,0.0,4.6,0,0,,
 bank-eco-signoff-part-1,2026-12-26,foil_bank,1feab76,sign-off (frozen electrical slack only),14.3,,4.6,,,,,"signoff --only frozen,slack,electrical on bank-eco-fix-1: every item passes (setup +14.3 ps at SS, hold +4.6 ps at FF, the clock tree and macros frozen, 13 electrical items); the four pending rows of bank-eco-14's slack and clock-tree misses had nothing left under them and were removed"
 scan-bank-eco-1,2026-12-26,foil_bank,e2297e3,own check: scan shift simulation,,,,,,,,"make signoff-scan-bank-eco on bank-eco-fix-1's database: SCAN SHIFT PASS, 20 chains, longest 216, every chain's bits checked through the ECO netlist"
 foil-eco-signoff-part-1,2026-12-26,foil,e2297e3,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"signoff --only frozen,slack,electrical on the ECO top (the frozen top with bank-eco-fix-1's views and GDS): slack 30 of 30 items pass (setup +31.8 ps at SS, hold +1.1 ps at FF, the base top's figures), electrical 13 of 13; frozen errors, since the ECO top's database is the base top's file (pending row foil_eco:frozen)"
-foil-eco-signoff-part-2,2026-12-26,foil,HEAD_TOP,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"the same checks after make foil-eco-gds writes the ECO top's own database (the base top's final DEF read with the ECO bank's abstract, flow/foil/eco_top.tcl): frozen 7 of 7 (netlist, placement, clock tree, ports, pins, pin order and outline as the base top's), slack 30 of 30 (+31.8 ps at SS, +1.1 ps at FF), electrical 13 of 13: SIGNOFF PARTIAL with all three passing"
+foil-eco-signoff-part-2,2026-12-26,foil,a0e23a0,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"the same checks after make foil-eco-gds writes the ECO top's own database (the base top's final DEF read with the ECO bank's abstract, flow/foil/eco_top.tcl): frozen 7 of 7 (netlist, placement, clock tree, ports, pins, pin order and outline as the base top's), slack 30 of 30 (+31.8 ps at SS, +1.1 ps at FF), electrical 13 of 13: SIGNOFF PARTIAL with all three passing"
