@@ -431,6 +431,29 @@ stage's own repair at placement ran without the flow's list of barred cells, and
 delay cell that it added stands in the ECO bank (the list would bar it; it is a kit cell, and
 sign-off's checks pass with it).
 
+ECO bank's scan shift and the ECO top (scan-bank-eco-1, foil-eco-signoff-part-1 and -2)
+----------------------------------------------------------------------------------------
+
+``make signoff-scan-bank-eco`` shifts every chain through bank-eco-fix-1's netlist::
+
+    chain  19  length 216  true       41 bits checked  PASS
+    SCAN SHIFT PASS: foil_bank, 20 chains, longest 216
+
+The ECO top is the base top's final layout with bank-eco-fix-1's views and GDS
+(``make foil-eco-gds``). Its first database was the base top's file copied, and sign-off's
+frozen check refused it ("frozen.start is the final layout itself"). The rule now reads the base
+top's final DEF with the ECO bank's abstract (flow/foil/eco_top.tcl) and writes the ECO top's own
+database. ``signoff run signoff/foil_eco.toml --only frozen,slack,electrical`` on it::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    figures: period_ns=1.25 setup_slack_ns=0.031827 hold_slack_ns=0.001095
+
+The top's slack on the ECO bank's views equals the base top's (+31.8 ps at SS, +1.1 ps at FF,
+foil-signoff-4): the bank's ports see the same timing. The ECO top's whole sign-off run and flat
+timing were not run.
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 

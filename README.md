@@ -22,8 +22,10 @@ and every own check passes on those layouts. The next stepping (ECO revision) is
 modelled, tested on both steppings, carried into the routed bank as a proved gate patch, routed
 clean (bank-eco-17) and mended on the routed database (bank-eco-fix-1), within the limits on
 cells added and moved (142 and 153). Sign-off's frozen, slack and electrical checks pass on the
-ECO bank (bank-eco-signoff-part-1: setup +14.3 ps at SS, hold +4.6 ps at FF); its whole sign-off
-run, the ECO top and release 1.0 are not done (What is open).** The base figures come from commit `5bb5413` (foil-signoff-4,
+ECO bank (bank-eco-signoff-part-1: setup +14.3 ps at SS, hold +4.6 ps at FF) and on the ECO top
+(foil-eco-signoff-part-2: +31.8 ps and +1.1 ps, the clock tree, placement and pins as the base
+top's); the whole sign-off runs of both, flat timing on the ECO and release 1.0 are not done
+(What is open).** The base figures come from commit `5bb5413` (foil-signoff-4,
 flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the clean-checkout run
 clean-signoff-2 at `379eec4` gave each of them again, and tag-signoff-4 at `505fc26` the tag's.
 The ECO column's figures come from `1feab76` (bank-eco-17, bank-eco-fix-1,
@@ -50,7 +52,7 @@ check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 m
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | bank 29/30 and 20/20 (mutants-bank-eco-1; survivor 7 argued) |
 | foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +14.3 ps at SS, hold +4.6 ps at FF, 0 slews over (bank-eco-signoff-part-1: frozen, slack and electrical only) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
-| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | not built |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-part-2: frozen, slack and electrical only) |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD on bank-eco-14 (bank-eco-signoff-phys-1); not run on bank-eco-fix-1 |
@@ -105,9 +107,10 @@ hand-off) are estimates.
   works on estimates (runs/bank_eco.rst); the stage's one HB4xp67 delay cell comes from a repair
   that ran without the flow's list of barred cells. Sign-off's equivalence proves the patch at
   every register and macro pin but parity_q (a `tool:` row; `make eco-count` checks that its gates
-  are the base layout's). Not yet run on the ECO: the ECO top's sign-off
-  (`signoff/foil_eco.toml`), flat timing, the ECO bank's scan shift, `make handoff-eco` and the
-  `--release` runs. The make rules and configurations for all of them are in place (mk/eco.mk,
+  are the base layout's). The ECO bank's scan shift passes (scan-bank-eco-1). The ECO top's
+  database is the base top's final DEF read with the ECO bank's abstract; its frozen, slack and
+  electrical checks pass (foil-eco-signoff-part-2). Not yet run on the ECO: the ECO top's whole
+  sign-off (`signoff/foil_eco.toml`), flat timing, `make handoff-eco` and the `--release` runs. The make rules and configurations for all of them are in place (mk/eco.mk,
   mk/signoff.mk).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
   grant, and needs an engine credit, where the requirement names neither (design review, ECO-1
