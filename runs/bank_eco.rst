@@ -431,6 +431,23 @@ stage's own repair at placement ran without the flow's list of barred cells, and
 delay cell that it added stands in the ECO bank (the list would bar it; it is a kit cell, and
 sign-off's checks pass with it).
 
+Whole sign-off run of the ECO bank (bank-eco-signoff-2, unfinished)
+--------------------------------------------------------------------
+
+``signoff run signoff/foil_bank_eco.toml -j 13`` on bank-eco-fix-1 was started at 04:18. When
+this record was written 58 minutes later, every check that had ended had passed but one: lock,
+placement, grid, size, structure, macros, design, electrical, parasitics, crossings, slack,
+corners, frozen, exceptions, constrained, clocks, sdc, lvs, routing, coverage, bench (15 of 15),
+power, drc, ir, mutants and rtl pass; equiv is OPEN on parity_q, the ``tool:`` row, again::
+
+    OPEN  equiv        5 of 6 items passed, 2470 s
+    PASS  bench        15 of 15 items passed, 2591 s
+    PASS  drc          3 of 3 items passed, 2724 s
+    PASS  mutants      2 of 2 items passed, 2783 s
+
+gatesim was still compiling its gate-level benches, so the run has no verdict and the ECO bank
+is not signed off. The run has to be made again, whole.
+
 ECO bank's scan shift and the ECO top (scan-bank-eco-1, foil-eco-signoff-part-1 and -2)
 ----------------------------------------------------------------------------------------
 

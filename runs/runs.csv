@@ -101,3 +101,4 @@ bank-eco-signoff-part-1,2026-12-26,foil_bank,1feab76,sign-off (frozen electrical
 scan-bank-eco-1,2026-12-26,foil_bank,e2297e3,own check: scan shift simulation,,,,,,,,"make signoff-scan-bank-eco on bank-eco-fix-1's database: SCAN SHIFT PASS, 20 chains, longest 216, every chain's bits checked through the ECO netlist"
 foil-eco-signoff-part-1,2026-12-26,foil,e2297e3,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"signoff --only frozen,slack,electrical on the ECO top (the frozen top with bank-eco-fix-1's views and GDS): slack 30 of 30 items pass (setup +31.8 ps at SS, hold +1.1 ps at FF, the base top's figures), electrical 13 of 13; frozen errors, since the ECO top's database is the base top's file (pending row foil_eco:frozen)"
 foil-eco-signoff-part-2,2026-12-26,foil,a0e23a0,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"the same checks after make foil-eco-gds writes the ECO top's own database (the base top's final DEF read with the ECO bank's abstract, flow/foil/eco_top.tcl): frozen 7 of 7 (netlist, placement, clock tree, ports, pins, pin order and outline as the base top's), slack 30 of 30 (+31.8 ps at SS, +1.1 ps at FF), electrical 13 of 13: SIGNOFF PARTIAL with all three passing"
+bank-eco-signoff-2,2026-12-26,foil_bank,1feab76,sign-off (whole run; gatesim still running when the record was written),14.3,,4.6,,0,,,"signoff run signoff/foil_bank_eco.toml -j 13 on bank-eco-fix-1 (scripts of 1feab76 and the configuration of e2297e3), started 04:18: after 58 min every check that had ended passed (lock, placement, grid, size, structure, macros, design, electrical, parasitics, crossings, slack, corners, frozen, exceptions, constrained, clocks, sdc, lvs, routing, coverage, bench 15/15, power, drc, ir, mutants, rtl), equiv OPEN on parity_q (the tool: row, again), antenna and rebuilt N/A; gatesim had not ended, so there is no verdict"

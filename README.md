@@ -101,8 +101,9 @@ hand-off) are estimates.
   -19.9 ps setup and -0.3 ps hold. `make bank-eco-fix` then repairs on the extracted parasitics
   (sizing, 3 buffers, 4 clones, 3 hold buffers) and routes the bank again: bank-eco-fix-1 read
   +5.0 ps setup and +4.6 ps hold after its reroute, with 142 cells added and 153 moved. Sign-off's
-  frozen, slack and electrical checks pass on it (bank-eco-signoff-part-1); its whole sign-off run
-  was started and is recorded in runs/bank_eco.rst only if it ended within the session. The
+  frozen, slack and electrical checks pass on it (bank-eco-signoff-part-1). Its whole sign-off
+  run (bank-eco-signoff-2) had passed every check that had ended but equiv (open on parity_q)
+  when it was recorded; gatesim had not ended, so there is no verdict yet. The
   placement estimate of the ECO stage replaces every net's parasitics, so its repair at placement
   works on estimates (runs/bank_eco.rst); the stage's one HB4xp67 delay cell comes from a repair
   that ran without the flow's list of barred cells. Sign-off's equivalence proves the patch at
