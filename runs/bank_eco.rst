@@ -448,6 +448,69 @@ power, drc, ir, mutants and rtl pass; equiv is OPEN on parity_q, the ``tool:`` r
 gatesim was still compiling its gate-level benches, so the run has no verdict and the ECO bank
 is not signed off. The run has to be made again, whole.
 
+Whole sign-off run of the ECO bank (bank-eco-signoff-3)
+-------------------------------------------------------
+
+``signoff run signoff/foil_bank_eco.toml -j 6`` on bank-eco-fix-1, at ``a361c81``, started at
+06:10 on 2026-12-26 beside the base partitions' ``--release`` runs, ended after 6,708 s::
+
+    OPEN  equiv        5 of 6 items passed, 2322 s
+    PASS  bench        15 of 15 items passed, 4390 s
+    PASS  coverage     3 of 3 items passed, 6441 s
+    PASS  gatesim      24 of 24 items passed, 6570 s
+    PASS  mutants      2 of 2 items passed, 6708 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for foil_bank_eco: run once with --record, and commit it
+    SIGNOFF FAIL foil_bank_eco (not signed off): 28 passed; failed: record; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every check that judges the design passed, gatesim included (24 of 24); equiv is open on
+parity_q alone, the ``tool:`` row. The one failure is the record check: the ECO bank had never
+been run with ``--record``, so runs/signoff.csv held no row for it. The figures of this run:
+setup +14.3 ps at SS, hold +4.6 ps at FF, 29,072 cells at synthesis, 4,446.1 um2 of cells,
+204,740 um of wire, 39.83 mW at TT. The run with ``--record`` follows (bank-eco-signoff-4).
+
+The ECO stage rebuilt in a fresh clone (eco-rebuild-1)
+------------------------------------------------------
+
+A fresh clone of ``a361c81`` had its ``build/`` folder start with the base bank's stages only
+(synthesis to the repair stage, with their stamps, copied from the build of bank-signoff-3; a
+clean-checkout build of the base bank gave the same figures in clean-signoff-2). ``make bank-eco
+THREADS=10`` in it, from 06:33 to 08:25:
+
+- the base bank's stages stood (every one "inputs unchanged, kept"), so the digests of the
+  committed files match the built base;
+- the next stepping's synthesis came out equal to bank-eco-17's but for the source paths in its
+  ``src`` attributes, and the gate patch (scripts/eco_gates) byte for byte;
+- the ECO stage's first session (patch, placement, repair at placement) and the global route's
+  repair wrote logs equal to bank-eco-17's line for line but for paths: 921 cells resized, the
+  same buffers, -6.7 ps setup on the global route;
+- detailed routing took another course from track assignment on (20,994 vertical and 29,963
+  horizontal wires against 20,987 and 30,021), and ended clean in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - detailed route, violations per iteration
+     - after routing, setup / hold
+     - after the Vt swap, setup / hold
+   * - bank-eco-17
+     - 12691 2136 1611 68 23 19 19 0
+     - -24.8 / -0.3 ps
+     - -19.9 / -0.3 ps (16 cells)
+   * - eco-rebuild-1
+     - 12191 2189 1578 45 12 12 2 0
+     - -13.9 / -0.7 ps
+     - -11.2 / -0.7 ps (12 cells)
+
+So ``make bank-eco`` does not rebuild bank-eco-17 bit for bit at a fixed thread count: the
+router's course differs between two runs of the same inputs, and the cause was not found
+(the databases also differ in bytes before routing, since they hold paths, so a byte
+comparison could not place it). The signed-off ECO bank is bank-eco-fix-1 on bank-eco-17's
+database as built. ``make bank-eco-fix`` on the rebuilt database was not run this session,
+since the sign-off runs held the cores; whether it closes there, as it did on bank-eco-17, is
+not known.
+
 ECO bank's scan shift and the ECO top (scan-bank-eco-1, foil-eco-signoff-part-1 and -2)
 ----------------------------------------------------------------------------------------
 

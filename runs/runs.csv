@@ -102,3 +102,5 @@ scan-bank-eco-1,2026-12-26,foil_bank,e2297e3,own check: scan shift simulation,,,
 foil-eco-signoff-part-1,2026-12-26,foil,e2297e3,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"signoff --only frozen,slack,electrical on the ECO top (the frozen top with bank-eco-fix-1's views and GDS): slack 30 of 30 items pass (setup +31.8 ps at SS, hold +1.1 ps at FF, the base top's figures), electrical 13 of 13; frozen errors, since the ECO top's database is the base top's file (pending row foil_eco:frozen)"
 foil-eco-signoff-part-2,2026-12-26,foil,a0e23a0,sign-off (frozen electrical slack only),31.8,,1.1,,,,,"the same checks after make foil-eco-gds writes the ECO top's own database (the base top's final DEF read with the ECO bank's abstract, flow/foil/eco_top.tcl): frozen 7 of 7 (netlist, placement, clock tree, ports, pins, pin order and outline as the base top's), slack 30 of 30 (+31.8 ps at SS, +1.1 ps at FF), electrical 13 of 13: SIGNOFF PARTIAL with all three passing"
 bank-eco-signoff-2,2026-12-26,foil_bank,1feab76,sign-off (whole run; gatesim still running when the record was written),14.3,,4.6,,0,,,"signoff run signoff/foil_bank_eco.toml -j 13 on bank-eco-fix-1 (scripts of 1feab76 and the configuration of e2297e3), started 04:18: after 58 min every check that had ended passed (lock, placement, grid, size, structure, macros, design, electrical, parasitics, crossings, slack, corners, frozen, exceptions, constrained, clocks, sdc, lvs, routing, coverage, bench 15/15, power, drc, ir, mutants, rtl), equiv OPEN on parity_q (the tool: row, again), antenna and rebuilt N/A; gatesim had not ended, so there is no verdict"
+bank-eco-signoff-3,2026-12-26,foil_bank,a361c81,sign-off (whole),14.3,0.0,4.6,0,0,4446.1,,"signoff run signoff/foil_bank_eco.toml -j 6 on bank-eco-fix-1, 6708 s beside two other sign-off runs: SIGNOFF FAIL, 28 passed (bench 15/15, coverage, gatesim 24/24, mutants, drc, lvs, ir, power, slack, frozen and the rest), equiv OPEN on parity_q (the tool: row), record failed since runs/signoff.csv had no row for foil_bank_eco; 39.83 mW; the run with --record follows"
+eco-rebuild-1,2026-12-26,foil_bank,a361c81,6 ECO (routed),-11.2,-59.8,-0.7,0,0,,,"make bank-eco THREADS=10 in a fresh clone whose build held only the base bank's stages: the base stages stood by digest; synthesis, gate patch, placement, repair and global-route timing equal to bank-eco-17's; detailed route took another course (12191 2189 1578 45 12 12 2 0) and ended at -13.9 ps setup and -0.7 ps hold, -11.2 ps after a 12-cell Vt swap, against bank-eco-17's -19.9 ps and -0.3 ps; not bit-reproducible, cause not found; bank-eco-fix not run on it"
