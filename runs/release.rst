@@ -1,0 +1,34 @@
+Release runs
+============
+
+``signoff run --release`` applies the release bars: an item on the pending list fails rather
+than stays open. Each run below is whole, on the database that the level's sign-off named, at
+``a361c81`` unless the row says otherwise, on 2026-12-26, with other sign-off runs on the
+machine's 15 cores at the same time.
+
+Base revision
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+     - figures
+   * - bank-release-1
+     - ``signoff run signoff/foil_bank.toml --release -j 4``, 06:10 to 09:37
+     - SIGNOFF PASS foil_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults
+     - setup +19.9 ps at SS, hold +5.4 ps at FF, 39.73 mW at TT, IR 0.91% VDD, bench 13 of 13,
+       coverage 100% lines and branches, mutants 29 of 30 and 20 of 20, gatesim 20 of 20, record
+       16 of 16 (the figures of bank-signoff-3)
+   * - tag-release-1
+     - ``signoff run signoff/foil_tag.toml --release -j 4``, 06:10 to 09:33
+     - SIGNOFF PASS foil_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - setup +33.7 ps at SS, hold +7.5 ps at FF, 32.18 mW at TT, IR 0.76% VDD, bench 13 of 13,
+       coverage 100% lines and branches, mutants 29 of 30 and 18 of 20, gatesim 20 of 20, record
+       16 of 16 (the figures of tag-signoff-3)
+
+The pending row ``mutant_netlist`` names a fault of the netlist that sign-off writes for the
+bank's mutant runs; no item of the base bank fails on it, so the release bars pass.
