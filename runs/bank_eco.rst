@@ -469,6 +469,18 @@ been run with ``--record``, so runs/signoff.csv held no row for it. The figures 
 setup +14.3 ps at SS, hold +4.6 ps at FF, 29,072 cells at synthesis, 4,446.1 um2 of cells,
 204,740 um of wire, 39.83 mW at TT. The run with ``--record`` follows (bank-eco-signoff-4).
 
+bank-eco-signoff-4 is ``signoff run signoff/foil_bank_eco.toml --record -j 5 --out
+build/signoff/foil_bank_eco-rec``, from 08:27 to 10:22, beside the ECO top's run (whose check of
+levels reads the ECO bank's run in the usual folder, so this one went to a folder of its own).
+It wrote the ECO bank's 14 figures to runs/signoff.csv, with the figures of bank-eco-signoff-3::
+
+    OPEN  equiv        5 of 6 items passed, 171 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN foil_bank_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+SIGNOFF OPEN: every check passes but equiv, which is open on parity_q alone, the ``tool:`` row.
+The ECO bank is therefore not signed off; it is the one open item of its level.
+
 The ECO stage rebuilt in a fresh clone (eco-rebuild-1)
 ------------------------------------------------------
 

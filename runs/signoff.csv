@@ -29,6 +29,20 @@ foil_bank,setup_slack_ns,0.019915
 foil_bank,synth_cells,29016
 foil_bank,timed_endpoints,18440
 foil_bank,wire_length_um,201882
+foil_bank_eco,bench_cycles,21303
+foil_bank_eco,bench_quads_per_cycle,2
+foil_bank_eco,cell_area_um2,4446.11
+foil_bank_eco,core_area_um2,8507.56
+foil_bank_eco,die_area_um2,8910.9
+foil_bank_eco,excepted_endpoints,0
+foil_bank_eco,exceptions,4
+foil_bank_eco,hold_slack_ns,0.004551
+foil_bank_eco,period_ns,1.25
+foil_bank_eco,power_mw,39.826
+foil_bank_eco,setup_slack_ns,0.014258
+foil_bank_eco,synth_cells,29072
+foil_bank_eco,timed_endpoints,18440
+foil_bank_eco,wire_length_um,204735
 foil_tag,bench_cycles,21303
 foil_tag,bench_quads_per_cycle,2
 foil_tag,cell_area_um2,1258.84
