@@ -106,4 +106,4 @@ bank-eco-signoff-3,2026-12-26,foil_bank,a361c81,sign-off (whole),14.3,0.0,4.6,0,
 eco-rebuild-1,2026-12-26,foil_bank,a361c81,6 ECO (routed),-11.2,-59.8,-0.7,0,0,,,"make bank-eco THREADS=10 in a fresh clone whose build held only the base bank's stages: the base stages stood by digest; synthesis, gate patch, placement, repair and global-route timing equal to bank-eco-17's; detailed route took another course (12191 2189 1578 45 12 12 2 0) and ended at -13.9 ps setup and -0.7 ps hold, -11.2 ps after a 12-cell Vt swap, against bank-eco-17's -19.9 ps and -0.3 ps; not bit-reproducible, cause not found; bank-eco-fix not run on it"
 bank-release-1,2026-12-26,foil_bank,a361c81,sign-off (whole with --release),19.9,0.0,5.4,0,0,4419.1,,"signoff run signoff/foil_bank.toml --release -j 4 on the base bank (bank-signoff-3's database), 06:10 to 09:37 beside three other sign-off runs: SIGNOFF PASS, 29 passed, record 16 of 16; 39.73 mW, IR 0.91% VDD; bench 13/13, mutants 29/30 and 20/20"
 tag-release-1,2026-12-26,foil_tag,a361c81,sign-off (whole with --release),33.7,0.0,7.5,0,0,1258.8,,"signoff run signoff/foil_tag.toml --release -j 4 on the tag partition (tag-signoff-3's database), 06:10 to 09:33: SIGNOFF PASS, 29 passed, record 16 of 16; 32.18 mW, IR 0.76% VDD; mutants 29/30 and 18/20"
-bank-eco-signoff-4,2026-12-26,foil_bank,9515deb,sign-off (whole with --record),14.3,0.0,4.6,0,0,4446.1,,"signoff run signoff/foil_bank_eco.toml --record -j 5 --out build/signoff/foil_bank_eco-rec on bank-eco-fix-1, 08:27 to 10:22: SIGNOFF OPEN, 28 passed, equiv open on parity_q (the tool: row), record N/A (14 figures written to runs/signoff.csv); the figures of bank-eco-signoff-3"
+bank-eco-signoff-4,2026-12-26,foil_bank,7f86315,sign-off (whole with --record),14.3,0.0,4.6,0,0,4446.1,,"signoff run signoff/foil_bank_eco.toml --record -j 5 --out build/signoff/foil_bank_eco-rec on bank-eco-fix-1, 08:27 to 10:22: SIGNOFF OPEN, 28 passed, equiv open on parity_q (the tool: row), record N/A (14 figures written to runs/signoff.csv); the figures of bank-eco-signoff-3"
