@@ -546,6 +546,80 @@ The top's slack on the ECO bank's views equals the base top's (+31.8 ps at SS, +
 foil-signoff-4): the bank's ports see the same timing. The ECO top's whole sign-off run and flat
 timing were not run.
 
+The ECO top's whole sign-off run, flat timing and hand-off (foil-eco-signoff-1, flat-eco-1, handoff-eco-1)
+-----------------------------------------------------------------------------------------------------------
+
+``signoff run signoff/foil_eco.toml --record -j 5 -D build=build``, at ``7f86315``, from 08:27
+to 10:45 on 2026-12-26::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 2 items passed, 0 s
+            fail foil_bank: build/signoff/foil_bank_eco/report.json says FAIL [open: ...]
+            fail foil_tag: no run of its own has judged this GDS; see 'signoff help levels' [open: ...]
+    SIGNOFF OPEN foil_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Every check but levels passes: setup +31.8 ps at SS and hold +1.1 ps at FF (the base top's
+figures), coverage 100% of lines and 99.7% of branches, mutants 29 of 30 and 20 of 20, the
+bench's 16 runs on the next stepping, gatesim, drc, lvs, IR within 2%. The check of levels reads
+each partition's own run at the start of the top's run, and this run started while the tag
+partition's release run (tag-release-1) had emptied its folder and the ECO bank's folder held
+bank-eco-signoff-3, which failed on its missing record row. So:
+
+- the levels check is open on both items, and the pending row's reason (the ECO bank's parity_q)
+  covers only the first; the tag partition's item is a fault of the run's order, not of the
+  design;
+- the run's power, 162.3 mW at TT, leaves out the tag partition's 32.2 mW, which sign-off takes
+  from the tag's own run; with it the figure would be about 194.5 mW. The IR drop (1.43% VDD,
+  1.26% VSS) leaves out the tag's current as well, so it is below the base top's 1.68% and 1.76%
+  and is not a figure of the ECO top;
+- ``--record`` wrote the ECO top's 16 figures to runs/signoff.csv, power among them. They were
+  not committed, since the power figure is short of the tag's share.
+
+The run has to be made again with both partitions' runs in place (bank-eco-signoff-4's report in
+build/signoff/foil_bank_eco, and tag-release-1's, which stands now), with ``--record``.
+
+Flat timing on the ECO revision (flat-eco-1: ``scripts/flat_timing --root build/signoff --out
+build/flat_eco --top foil_eco --bank foil_bank_eco --tag foil_tag``, the recipe of ``make
+signoff-flat-timing-eco``, on foil-eco-signoff-1, bank-eco-signoff-3 and tag-release-1)::
+
+    mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps  slews  loads
+    func   SS          -1.9         -1.9         20.3          0.0      0      0 FAIL
+    func   FF         247.2          0.0          1.1          0.0      0      0 PASS
+    shift  SS        6679.2          0.0         20.3          0.0      0      0 PASS
+    shift  FF        7037.2          0.0          1.1          0.0      0      0 PASS
+    flat_timing: FAIL
+
+The failing path is the base revision's thinnest one (runs/foil_signoff.rst, Margins):
+``eng2_grant_ready`` into ``u_tag/engine[2].u_queue.read_pointer[6]``, +2.7 ps in flat-5. Its
+cells all lie in the top and the tag partition, which the ECO leaves frozen. Its input delay
+starts at the design's mean register clock arrival, which the top's SDC finds at a bank
+register; here that is ``u_bank1/u_lane1.entry[26].link[1]`` at 526.3 ps::
+
+    526.3   u_bank1/u_lane1.entry[26].link[1]$_DFF_P_/CLK
+    650.0 1176.3 v input external delay
+          1654.4   data arrival time
+          1652.5   data required time
+            -1.9   slack (VIOLATED)
+
+The path's cells and the tag's clock are the base revision's, so the 4.6 ps that it lost
+should come from the start of its input delay, the mean arrival, moving later. That is reasoned
+from the two slacks, not measured: the base's flat report was not at hand to set beside this one,
+and the ECO bank's clock arrivals were not compared with the base bank's (its clock-tree cells
+are frozen, but make bank-eco-fix routed its wires again). No fix was made: the path's cells and the SDC lie in the frozen
+top and tag partition. The miss stands in signoff/pending as ``flat_timing_eco``.
+
+``make handoff-eco`` (handoff-eco-1) wrote the ECO revision's 21 views into build/handoff/eco
+from foil-eco-signoff-1's extraction: foil.gds, foil.lef, foil.v, foil_{slow,typical,fast}.lib
+and .spef, foil.func.sdc and foil.shift.sdc, and each partition's LEF, Liberty at three corners
+and netlist, with their SHA-1 in MANIFEST. The timing models come from the ECO top's database
+and are unaffected by the levels and power faults above.
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 

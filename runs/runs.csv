@@ -107,3 +107,6 @@ eco-rebuild-1,2026-12-26,foil_bank,a361c81,6 ECO (routed),-11.2,-59.8,-0.7,0,0,,
 bank-release-1,2026-12-26,foil_bank,a361c81,sign-off (whole with --release),19.9,0.0,5.4,0,0,4419.1,,"signoff run signoff/foil_bank.toml --release -j 4 on the base bank (bank-signoff-3's database), 06:10 to 09:37 beside three other sign-off runs: SIGNOFF PASS, 29 passed, record 16 of 16; 39.73 mW, IR 0.91% VDD; bench 13/13, mutants 29/30 and 20/20"
 tag-release-1,2026-12-26,foil_tag,a361c81,sign-off (whole with --release),33.7,0.0,7.5,0,0,1258.8,,"signoff run signoff/foil_tag.toml --release -j 4 on the tag partition (tag-signoff-3's database), 06:10 to 09:33: SIGNOFF PASS, 29 passed, record 16 of 16; 32.18 mW, IR 0.76% VDD; mutants 29/30 and 18/20"
 bank-eco-signoff-4,2026-12-26,foil_bank,7f86315,sign-off (whole with --record),14.3,0.0,4.6,0,0,4446.1,,"signoff run signoff/foil_bank_eco.toml --record -j 5 --out build/signoff/foil_bank_eco-rec on bank-eco-fix-1, 08:27 to 10:22: SIGNOFF OPEN, 28 passed, equiv open on parity_q (the tool: row), record N/A (14 figures written to runs/signoff.csv); the figures of bank-eco-signoff-3"
+foil-eco-signoff-1,2026-12-26,foil,7f86315,sign-off (whole with --record),31.8,0.0,1.1,0,0,927.6,,"signoff run signoff/foil_eco.toml --record -j 5 on the ECO top, 08:27 to 10:45: SIGNOFF OPEN, 29 passed (frozen 7/7, slack, bench 16/16, coverage 100% lines and 99.7% branches, mutants 29/30 and 20/20, gatesim, drc, lvs); levels open on both partitions because it read them at its start, when the tag's release run had emptied its folder and the ECO bank's held bank-eco-signoff-3 (FAIL on record); power 162.3 mW and IR 1.43% VDD leave out the tag partition; the recorded figures were not committed; to be run again"
+flat-eco-1,2026-12-26,all,7f86315,flat timing,-1.9,-1.9,1.1,,,,,"scripts/flat_timing on foil-eco-signoff-1, bank-eco-signoff-3 and tag-release-1: FAIL, setup -1.9 ps at SS in func on eng2_grant_ready into u_tag/engine[2].u_queue.read_pointer[6] (+2.7 ps in flat-5), hold +1.1 ps at FF, no slew or load over; the path lies in the frozen top and tag, its input delay starts at the mean register clock arrival (526.3 ps at a bank register)"
+handoff-eco-1,2026-12-26,all,7f86315,hand-off views,,,,,,,,"make handoff-eco after foil-eco-signoff-1: 21 views in build/handoff/eco (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the partitions' LEF, Liberty and netlists) with MANIFEST"
