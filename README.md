@@ -16,24 +16,40 @@ edges, the tag partition in the north-east corner with its four SRAMs, the top's
 the spine and the middle channel (green shading), and the monitor keep-out (red hatch). The
 supply mesh and the wiring are left out.
 
-**Status: the base revision is signed off at every level (SIGNOFF PASS: foil_bank in
-bank-signoff-3, foil_tag in tag-signoff-3 and again in tag-signoff-4, foil in foil-signoff-4),
-and every own check passes on those layouts. The next stepping (ECO revision) is specified,
-modelled, tested on both steppings, carried into the routed bank as a proved gate patch, routed
-clean (bank-eco-17) and mended on the routed database (bank-eco-fix-1), within the limits on
-cells added and moved (142 and 153). Sign-off's frozen, slack and electrical checks pass on the
-ECO bank (bank-eco-signoff-part-1: setup +14.3 ps at SS, hold +4.6 ps at FF) and on the ECO top
-(foil-eco-signoff-part-2: +31.8 ps and +1.1 ps, the clock tree, placement and pins as the base
-top's); the whole sign-off runs of both, flat timing on the ECO and release 1.0 are not done
-(What is open).** The base figures come from commit `5bb5413` (foil-signoff-4,
-flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the clean-checkout run
-clean-signoff-2 at `379eec4` gave each of them again, and tag-signoff-4 at `505fc26` the tag's.
-The ECO column's figures come from `1feab76` (bank-eco-17, bank-eco-fix-1,
-bank-eco-signoff-part-1), `1c49279` (bank-eco-signoff-phys-1 on the earlier bank-eco-14) and
-`672378d` (bench-steppings-1, bench-bank-eco-1, mutants-bank-eco-1). runs/runs.csv gives each run's
-commit and runs/signoff.csv the recorded sign-off figures. RTL freeze is at `2e6938b`. A `make
-signoff` from a clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt
-every level from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
+**Status.** The base revision is signed off at every level (SIGNOFF PASS: foil_bank in
+bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signoff-4), every own
+check passes on those layouts, and `signoff run --release` passes on foil_bank (bank-release-1)
+and foil_tag (tag-release-1); the top's release run is in the table of runs/release.rst. The ECO
+revision (the next stepping, grant on arrival) is built and run whole at both levels but is not
+signed off:
+
+- ECO bank, bank-eco-signoff-4 (with `--record`): SIGNOFF OPEN. Every check passes (bench,
+  coverage, mutants, gatesim, drc, lvs, IR, slack +14.3 ps setup at SS and +4.6 ps hold at FF,
+  frozen) but equiv, which leaves parity_q undecided (a `tool:` row, tried four times).
+- ECO top, foil-eco-signoff-1: SIGNOFF OPEN on levels alone; every other check passes (setup
+  +31.8 ps, hold +1.1 ps). The run read the partitions' runs at its start, while the tag's
+  release run was rewriting its folder, so it found no tag run and left the tag's power out of
+  its power and IR figures. It has to be made again.
+- Flat timing on the ECO revision fails: setup -1.9 ps at SS (flat-eco-1), on the base
+  revision's thinnest path (+2.7 ps in flat-5), whose cells lie in the frozen top and tag; a
+  pending row, first reading.
+- The hand-off views of both revisions are built by make (`make handoff-base`, `make
+  handoff-eco`).
+- The ECO stage rebuilt in a fresh clone (eco-rebuild-1) matched bank-eco-17 up to detailed
+  routing, which took another course (-11.2 ps against -19.9 ps before the last repair), so
+  the ECO bank is not rebuilt bit for bit; a clean-checkout `make signoff` of both revisions has
+  not been run.
+
+**Release 1.0 is not declared** (What is open). The base figures come from commit `5bb5413`
+(foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the
+clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
+`505fc26` the tag's, and the release runs at `a361c81`. The ECO column's figures come from
+`1feab76` (bank-eco-17, bank-eco-fix-1), `a361c81` and `7f86315` (bank-eco-signoff-3 and -4,
+foil-eco-signoff-1, flat-eco-1, handoff-eco-1) and `672378d` (bench-steppings-1). runs/runs.csv
+gives each run's commit, runs/signoff.csv the recorded sign-off figures, runs/release.rst the
+release runs and runs/bank_eco.rst the ECO. RTL freeze is at `2e6938b`. A `make signoff` from a
+clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt every level of the
+base revision from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
 timing, the scan shift simulations, the four-state simulation, check_targets and
 check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 min.
 
@@ -41,23 +57,23 @@ check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 m
 
 | target | limit | base revision | run | ECO revision |
 |---|---|---|---|---|
-| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | not counted (the ECO top is not built) |
-| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-1); no flop added |
+| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-4, tag-release-1, foil-eco-signoff-1) |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-4); no flop added; tag and top as the base |
 | cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count`, bank-eco-fix-1) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
-| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 on the RTL (bench, stepping 1) |
+| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-1, bench on stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
-| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | bank: 100% lines and branches on the next stepping (mutants-bank-eco-1); top not run |
-| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | bank 29/30 and 20/20 (mutants-bank-eco-1; survivor 7 argued) |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +14.3 ps at SS, hold +4.6 ps at FF, 0 slews over (bank-eco-signoff-part-1: frozen, slack and electrical only) |
+| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-1); bank 100% lines and branches (bank-eco-signoff-4) |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-1); bank 29/30 and 20/20 (bank-eco-signoff-4; survivor 7 argued) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +14.3 ps at SS, hold +4.6 ps at FF, 0 slews over (bank-eco-signoff-4, whole run, SIGNOFF OPEN on parity_q's equivalence) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
-| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-part-2: frozen, slack and electrical only) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | not run |
-| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD on bank-eco-14 (bank-eco-signoff-phys-1); not run on bank-eco-fix-1 |
-| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | bank: drc and lvs pass on bank-eco-14 (bank-eco-signoff-1, bank-eco-signoff-phys-1); not run on bank-eco-fix-1 |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-1, whole run, SIGNOFF OPEN on levels) |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | **setup -1.9 ps at SS (FAIL)** on the base's thinnest path, hold +1.1 ps at FF, 0 slews over (flat-eco-1) |
+| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-4, foil-eco-signoff-1, flat-eco-1) |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD (bank-eco-signoff-4); top not read, since foil-eco-signoff-1 left the tag partition's current out (1.43% VDD without it) |
+| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | bank 39.83 mW on the next stepping's workload (bank-eco-signoff-4); top not read (foil-eco-signoff-1's 162.3 mW leaves out the tag's 32.2 mW) |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-4, foil-eco-signoff-1) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -81,6 +97,11 @@ hand-off) are estimates.
 - A clean-checkout `make signoff` of the base revision (clean-signoff-2): every level to GDS and
   SIGNOFF PASS, with every own check passing.
 - Hand-off views of the base revision (`make handoff-base`, listed in the integration notes).
+- `signoff run --release` on the base partitions: SIGNOFF PASS at foil_bank (bank-release-1) and
+  foil_tag (tag-release-1), with the figures of their signed-off runs (runs/release.rst).
+- The ECO bank's whole sign-off run, with `--record` (bank-eco-signoff-4): every check passes
+  but equiv, open on its `tool:` row; its figures are in runs/signoff.csv.
+- Hand-off views of the ECO revision (`make handoff-eco`, handoff-eco-1).
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
@@ -97,22 +118,29 @@ hand-off) are estimates.
 - The ECO revision's sign-off (runs/bank_eco.rst). `make bank-eco` derives a 124-cell gate
   patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
   repairs at placement with the clock tree kept, routes every net again from the global route's
-  guides, and swaps threshold voltages on the routed database; bank-eco-17 routed clean at
-  -19.9 ps setup and -0.3 ps hold. `make bank-eco-fix` then repairs on the extracted parasitics
-  (sizing, 3 buffers, 4 clones, 3 hold buffers) and routes the bank again: bank-eco-fix-1 read
-  +5.0 ps setup and +4.6 ps hold after its reroute, with 142 cells added and 153 moved. Sign-off's
-  frozen, slack and electrical checks pass on it (bank-eco-signoff-part-1). Its whole sign-off
-  run (bank-eco-signoff-2) had passed every check that had ended but equiv (open on parity_q)
-  when it was recorded; gatesim had not ended, so there is no verdict yet. The
-  placement estimate of the ECO stage replaces every net's parasitics, so its repair at placement
-  works on estimates (runs/bank_eco.rst); the stage's one HB4xp67 delay cell comes from a repair
-  that ran without the flow's list of barred cells. Sign-off's equivalence proves the patch at
-  every register and macro pin but parity_q (a `tool:` row; `make eco-count` checks that its gates
-  are the base layout's). The ECO bank's scan shift passes (scan-bank-eco-1). The ECO top's
-  database is the base top's final DEF read with the ECO bank's abstract; its frozen, slack and
-  electrical checks pass (foil-eco-signoff-part-2). Not yet run on the ECO: the ECO top's whole
-  sign-off (`signoff/foil_eco.toml`), flat timing, `make handoff-eco` and the `--release` runs. The make rules and configurations for all of them are in place (mk/eco.mk,
-  mk/signoff.mk).
+  guides, and swaps threshold voltages on the routed database (bank-eco-17: -19.9 ps setup,
+  -0.3 ps hold). `make bank-eco-fix` repairs on the extracted parasitics and routes the bank
+  again (bank-eco-fix-1: +5.0 ps and +4.6 ps, 142 cells added and 153 moved). Open on it:
+  - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-4): sign-off's equivalence leaves parity_q
+    undecided at its conflict limit, in four runs (a `tool:` row; `make eco-count` finds its
+    gates the base layout's, and the patch changes none of its RTL).
+  - foil_eco is SIGNOFF OPEN on levels (foil-eco-signoff-1). The run read the partitions' runs
+    at its start, when the tag's release run had emptied its folder, so the tag item failed and
+    the power (162.3 mW) and IR figures leave the tag out. The run is to be made again, with
+    `--record`; its recorded figures were not committed.
+  - Flat timing on the ECO revision fails by 1.9 ps at SS (flat-eco-1) on `eng2_grant_ready`
+    into the tag's read pointer, the base's +2.7 ps path; its cells are in the frozen top and
+    tag, and its input delay starts at the design's mean register clock arrival, found in a bank.
+    The cause is reasoned, not measured. No fix was made (a pending row).
+  - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
+    bank-eco-17 through global routing, then detailed routing took another course and ended at
+    -11.2 ps and -0.7 ps. `make bank-eco-fix` on that result was not run, so a clean-checkout
+    `make signoff` of the ECO revision has not been shown to close.
+  - The `--release` runs of foil, foil_bank_eco and foil_eco: the top's is in runs/release.rst;
+    the ECO's two were not run, since their open rows fail them under the release bars.
+  - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
+    placement works on estimates; the stage's one HB4xp67 delay cell comes from a repair that
+    ran without the flow's list of barred cells (a kit cell; sign-off's checks pass with it).
 - The patch still writes the fragment's tag to a wait-queue entry that it frees a cycle after the
   grant, and needs an engine credit, where the requirement names neither (design review, ECO-1
   and ECO-2); the reading must be accepted before the ECO revision is handed over.
@@ -122,11 +150,11 @@ hand-off) are estimates.
   (mutants-bank-eco-1); survivor 7 is the clock-gate case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds two `tool:` rows and the ECO top's levels row. The netlist that sign-off
+- signoff/pending holds two `tool:` rows, the ECO top's levels row and the ECO's flat timing row. The netlist that sign-off
   writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
   as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
-- Release 1.0 has not been declared: the ECO revision is not signed off.
+- Release 1.0 has not been declared: the ECO revision is not signed off, its flat timing misses, and no clean-checkout `make signoff` of it has been run.
 
 ## Building and testing
 
