@@ -607,11 +607,14 @@ register; here that is ``u_bank1/u_lane1.entry[26].link[1]`` at 526.3 ps::
           1652.5   data required time
             -1.9   slack (VIOLATED)
 
-The path's cells and the tag's clock are the base revision's, so the 4.6 ps that it lost
-should come from the start of its input delay, the mean arrival, moving later. That is reasoned
-from the two slacks, not measured: the base's flat report was not at hand to set beside this one,
-and the ECO bank's clock arrivals were not compared with the base bank's (its clock-tree cells
-are frozen, but make bank-eco-fix routed its wires again). No fix was made: the path's cells and the SDC lie in the frozen
+The path's cells and the tag's clock are the base revision's. Flat timing of the base revision
+was run again beside it on the same day (flat-6: the release runs foil-release-1's extraction,
+bank-release-1 and tag-release-1; +2.7 ps at SS, PASS, as flat-5). There the input delay starts
+at ``u_bank2/u_lane1.entry_free[34]`` at 521.8 ps; in the ECO revision the register nearest the
+mean arrival is another bank register at 526.3 ps. The 4.5 ps by which the mean arrival moved
+later is the 4.6 ps that the path lost. The ECO bank's clock-tree cells are frozen, but make
+bank-eco-fix routed its wires again, and the clock arrivals of its registers moved with them;
+which nets moved them was not traced. No fix was made: the path's cells and the SDC lie in the frozen
 top and tag partition. The miss stands in signoff/pending as ``flat_timing_eco``.
 
 ``make handoff-eco`` (handoff-eco-1) wrote the ECO revision's 21 views into build/handoff/eco

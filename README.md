@@ -130,8 +130,9 @@ hand-off) are estimates.
     `--record`; its recorded figures were not committed.
   - Flat timing on the ECO revision fails by 1.9 ps at SS (flat-eco-1) on `eng2_grant_ready`
     into the tag's read pointer, the base's +2.7 ps path; its cells are in the frozen top and
-    tag, and its input delay starts at the design's mean register clock arrival, found in a bank.
-    The cause is reasoned, not measured. No fix was made (a pending row).
+    tag, and its input delay starts at the design's mean register clock arrival, found in a bank,
+    which the ECO bank's rerouted clock wires moved 4.5 ps later (526.3 ps against 521.8 ps in
+    flat-6, the base run again). No fix was made (a pending row).
   - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
     bank-eco-17 through global routing, then detailed routing took another course and ended at
     -11.2 ps and -0.7 ps. `make bank-eco-fix` on that result was not run, so a clean-checkout
