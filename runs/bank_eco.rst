@@ -584,6 +584,23 @@ bank-eco-signoff-3, which failed on its missing record row. So:
 The run has to be made again with both partitions' runs in place (bank-eco-signoff-4's report in
 build/signoff/foil_bank_eco, and tag-release-1's, which stands now), with ``--record``.
 
+With both partitions' runs in place (bank-eco-signoff-4's folder renamed to the ECO bank's usual
+one, and tag-release-1), ``signoff run signoff/foil_eco.toml --only levels,power,ir -j 8 --out
+build/signoff/foil_eco-pwr`` (foil-eco-signoff-part-3, 10:50 to 11:35) read::
+
+    PASS  power        4 of 4 items passed, 1972 s
+            note: each foil_bank counts with the 39.83 mW of its own run
+            note: each foil_tag counts with the 32.18 mW of its own run
+    PASS  ir           2 of 2 items passed, 2147 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail foil_bank: build/signoff/foil_bank_eco/report.json says OPEN [open: ...]
+    figures: power_mw=194.49
+
+The ECO top draws 194.5 mW at TT (the base top 194.1 mW), with IR drops of 1.68% on VDD and
+1.76% on VSS at the tag partition (the base top's figures), and its check of levels is open on
+the ECO bank's parity_q row alone. A whole run is still to be made, so that one run holds every
+check.
+
 Flat timing on the ECO revision (flat-eco-1: ``scripts/flat_timing --root build/signoff --out
 build/flat_eco --top foil_eco --bank foil_bank_eco --tag foil_tag``, the recipe of ``make
 signoff-flat-timing-eco``, on foil-eco-signoff-1, bank-eco-signoff-3 and tag-release-1)::

@@ -111,3 +111,4 @@ foil-eco-signoff-1,2026-12-26,foil,7f86315,sign-off (whole with --record),31.8,0
 flat-eco-1,2026-12-26,all,7f86315,flat timing,-1.9,-1.9,1.1,,,,,"scripts/flat_timing on foil-eco-signoff-1, bank-eco-signoff-3 and tag-release-1: FAIL, setup -1.9 ps at SS in func on eng2_grant_ready into u_tag/engine[2].u_queue.read_pointer[6] (+2.7 ps in flat-5), hold +1.1 ps at FF, no slew or load over; the path lies in the frozen top and tag, its input delay starts at the mean register clock arrival (526.3 ps at a bank register)"
 handoff-eco-1,2026-12-26,all,7f86315,hand-off views,,,,,,,,"make handoff-eco after foil-eco-signoff-1: 21 views in build/handoff/eco (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the partitions' LEF, Liberty and netlists) with MANIFEST"
 flat-6,2026-12-26,all,7f86315,flat timing,2.7,0.0,1.1,,,,,"scripts/flat_timing on the base revision's release runs (foil-release-1's extraction while it ran, bank-release-1, tag-release-1), beside flat-eco-1: PASS, +2.7 ps at SS and +1.1 ps at FF as flat-5; clk_core's input delays start at u_bank2/u_lane1.entry_free[34] at 521.8 ps, against 526.3 ps at a bank register in flat-eco-1"
+foil-eco-signoff-part-3,2026-12-26,foil,39e4b99,sign-off (levels power ir only),,,,,,,,"signoff run signoff/foil_eco.toml --only levels,power,ir with bank-eco-signoff-4 and tag-release-1 in place: power 194.5 mW at TT (each bank 39.83 mW, tag 32.18 mW), IR 1.68% VDD and 1.76% VSS at the tag, levels open on the ECO bank's OPEN alone (the parity_q row); the tag item passes"

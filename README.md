@@ -29,7 +29,9 @@ signed off:
 - ECO top, foil-eco-signoff-1: SIGNOFF OPEN on levels alone; every other check passes (setup
   +31.8 ps, hold +1.1 ps). The run read the partitions' runs at its start, while the tag's
   release run was rewriting its folder, so it found no tag run and left the tag's power out of
-  its power and IR figures. It has to be made again.
+  its power and IR figures; with both in place, `--only levels,power,ir` reads 194.5 mW, IR
+  within 2%, and levels open on the ECO bank's row alone (foil-eco-signoff-part-3). The whole
+  run has to be made again.
 - Flat timing on the ECO revision fails: setup -1.9 ps at SS (flat-eco-1), on the base
   revision's thinnest path (+2.7 ps in flat-5), whose cells lie in the frozen top and tag; a
   pending row, first reading.
@@ -71,8 +73,8 @@ check_floorplan passing, all with the figures of the signed-off runs, in 5 h 9 m
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-1, whole run, SIGNOFF OPEN on levels) |
 | flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2 | **setup -1.9 ps at SS (FAIL)** on the base's thinnest path, hold +1.1 ps at FF, 0 slews over (flat-eco-1) |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-4, foil-eco-signoff-1, flat-eco-1) |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD (bank-eco-signoff-4); top not read, since foil-eco-signoff-1 left the tag partition's current out (1.43% VDD without it) |
-| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | bank 39.83 mW on the next stepping's workload (bank-eco-signoff-4); top not read (foil-eco-signoff-1's 162.3 mW leaves out the tag's 32.2 mW) |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4 | bank 0.91% VDD (bank-eco-signoff-4); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-part-3; the whole run foil-eco-signoff-1 left the tag's current out) |
+| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4 | bank 39.83 mW on the next stepping's workload (bank-eco-signoff-4); top 194.5 mW (foil-eco-signoff-part-3, --only levels,power,ir; the whole run foil-eco-signoff-1 left the tag out) |
 | drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-4, foil-eco-signoff-1) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
@@ -126,8 +128,10 @@ hand-off) are estimates.
     gates the base layout's, and the patch changes none of its RTL).
   - foil_eco is SIGNOFF OPEN on levels (foil-eco-signoff-1). The run read the partitions' runs
     at its start, when the tag's release run had emptied its folder, so the tag item failed and
-    the power (162.3 mW) and IR figures leave the tag out. The run is to be made again, with
-    `--record`; its recorded figures were not committed.
+    the power (162.3 mW) and IR figures leave the tag out. With both partitions' runs in place,
+    `--only levels,power,ir` (foil-eco-signoff-part-3) reads 194.5 mW, IR 1.68% and 1.76%, and
+    levels open on parity_q alone. The whole run is to be made again, with `--record`; the
+    first one's recorded figures were not committed.
   - Flat timing on the ECO revision fails by 1.9 ps at SS (flat-eco-1) on `eng2_grant_ready`
     into the tag's read pointer, the base's +2.7 ps path; its cells are in the frozen top and
     tag, and its input delay starts at the design's mean register clock arrival, found in a bank,
