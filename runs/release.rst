@@ -30,5 +30,21 @@ Base revision
        coverage 100% lines and branches, mutants 29 of 30 and 18 of 20, gatesim 20 of 20, record
        16 of 16 (the figures of tag-signoff-3)
 
+   * - foil-release-1
+     - ``signoff run signoff/foil.toml --release -j 5 -D build=build``, 09:27 to 11:42, at
+       ``7f86315``
+     - SIGNOFF FAIL foil: 28 passed; failed: levels, record
+     - every other check passes with the figures of foil-signoff-4: setup +31.8 ps at SS, hold
+       +1.1 ps at FF, bench 16 of 16, coverage, mutants, gatesim 24 of 24, drc, lvs
+
+foil-release-1 started before bank-release-1 and tag-release-1 had ended, and sign-off reads
+the partitions' runs for the check of levels at the start of the top's run. Both partitions'
+folders were empty then (each run empties its folder first), so levels failed ("no run of its
+own has judged this GDS") on both, and power counted the top's own 3.0 mW without the
+partitions, which failed the record check against foil-signoff-4's 194.11 mW. Both failures are
+of the run's order, not of the design: the partitions' runs pass (above), and the base top's
+levels and power passed in foil-signoff-4 and clean-signoff-2. The top's release run is to be
+made again after its partitions' runs have ended.
+
 The pending row ``mutant_netlist`` names a fault of the netlist that sign-off writes for the
 bank's mutant runs; no item of the base bank fails on it, so the release bars pass.

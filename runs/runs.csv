@@ -112,3 +112,5 @@ flat-eco-1,2026-12-26,all,7f86315,flat timing,-1.9,-1.9,1.1,,,,,"scripts/flat_ti
 handoff-eco-1,2026-12-26,all,7f86315,hand-off views,,,,,,,,"make handoff-eco after foil-eco-signoff-1: 21 views in build/handoff/eco (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the partitions' LEF, Liberty and netlists) with MANIFEST"
 flat-6,2026-12-26,all,7f86315,flat timing,2.7,0.0,1.1,,,,,"scripts/flat_timing on the base revision's release runs (foil-release-1's extraction while it ran, bank-release-1, tag-release-1), beside flat-eco-1: PASS, +2.7 ps at SS and +1.1 ps at FF as flat-5; clk_core's input delays start at u_bank2/u_lane1.entry_free[34] at 521.8 ps, against 526.3 ps at a bank register in flat-eco-1"
 foil-eco-signoff-part-3,2026-12-26,foil,39e4b99,sign-off (levels power ir only),,,,,,,,"signoff run signoff/foil_eco.toml --only levels,power,ir with bank-eco-signoff-4 and tag-release-1 in place: power 194.5 mW at TT (each bank 39.83 mW, tag 32.18 mW), IR 1.68% VDD and 1.76% VSS at the tag, levels open on the ECO bank's OPEN alone (the parity_q row); the tag item passes"
+foil-release-1,2026-12-26,foil,7f86315,sign-off (whole with --release),31.8,0.0,1.1,0,0,927.6,,"signoff run signoff/foil.toml --release -j 5, 09:27 to 11:42: SIGNOFF FAIL, 28 passed; levels failed on both partitions and record on power (3.0 mW against 194.11) because the run started before bank-release-1 and tag-release-1 had written their reports, which sign-off reads at a run's start; every other check with the figures of foil-signoff-4; to be run again"
+handoff-base-2,2026-12-26,all,7f86315,hand-off views,,,,,,,,"make handoff-base on foil-release-1's extraction (the database of foil-signoff-4): the base revision's views in build/handoff/base with MANIFEST"

@@ -19,7 +19,9 @@ supply mesh and the wiring are left out.
 **Status.** The base revision is signed off at every level (SIGNOFF PASS: foil_bank in
 bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signoff-4), every own
 check passes on those layouts, and `signoff run --release` passes on foil_bank (bank-release-1)
-and foil_tag (tag-release-1); the top's release run is in the table of runs/release.rst. The ECO
+and foil_tag (tag-release-1). The top's release run (foil-release-1) failed on levels and
+record alone, since it started before the partitions' release runs had written their reports,
+and passed every other check; it is to be made again (runs/release.rst). The ECO
 revision (the next stepping, grant on arrival) is built and run whole at both levels but is not
 signed off:
 
@@ -141,8 +143,10 @@ hand-off) are estimates.
     bank-eco-17 through global routing, then detailed routing took another course and ended at
     -11.2 ps and -0.7 ps. `make bank-eco-fix` on that result was not run, so a clean-checkout
     `make signoff` of the ECO revision has not been shown to close.
-  - The `--release` runs of foil, foil_bank_eco and foil_eco: the top's is in runs/release.rst;
-    the ECO's two were not run, since their open rows fail them under the release bars.
+  - The `--release` runs of foil, foil_bank_eco and foil_eco: the top's (foil-release-1) failed
+    on levels and record because of its run order and is to be made again after its
+    partitions' runs; the ECO's two were not run, since their open rows fail them under the
+    release bars.
   - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
     placement works on estimates; the stage's one HB4xp67 delay cell comes from a repair that
     ran without the flow's list of barred cells (a kit cell; sign-off's checks pass with it).
