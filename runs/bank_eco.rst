@@ -519,7 +519,7 @@ So ``make bank-eco`` does not rebuild bank-eco-17 bit for bit at a fixed thread 
 router's course differs between two runs of the same inputs, and the cause was not found
 (the databases also differ in bytes before routing, since they hold paths, so a byte
 comparison could not place it). The signed-off ECO bank is bank-eco-fix-1 on bank-eco-17's
-database as built. ``make bank-eco-fix`` on the rebuilt database was not run this session,
+database as built. ``make bank-eco-fix`` on the rebuilt database was not run,
 since the sign-off runs held the cores; whether it closes there, as it did on bank-eco-17, is
 not known.
 
