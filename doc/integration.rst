@@ -167,7 +167,8 @@ its extraction. ``MANIFEST`` lists every file with its SHA-1.
      - the core's floorplan, placement and routing
    * - ``foil_slow.lib``, ``foil_typical.lib``, ``foil_fast.lib``
      - timing models of ``foil`` in functional mode at SS, TT and FF, with the clock insertion
-       delays of both clocks
+       delays of both clocks; no driving cell on the inputs, so that every arc starts at the
+       port and the core's own drivers add their delay
      - the core's timing at each corner and the balance of its clock trees
    * - ``foil.v``
      - the final netlist of the top, with the partitions as instances
@@ -184,7 +185,8 @@ its extraction. ``MANIFEST`` lists every file with its SHA-1.
        delays referenced to a register clock pin of mean insertion delay
      - the budgets of the core's paths to and from the block
    * - ``foil_bank/``, ``foil_tag/``
-     - each partition's abstract (LEF) and timing models at SS, TT and FF
+     - each partition's abstract (LEF) and timing models at SS, TT and FF, also without
+       driving cells
      - flat timing of the core with the partitions as models
 
 Two revisions are delivered: the base stepping and the next stepping, made by an ECO inside the

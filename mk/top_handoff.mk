@@ -2,7 +2,8 @@
 # What chip integration takes, for each revision: the merged GDS, the top's abstract, netlist,
 # Liberty at three corners, SPEF at three corners from sign-off's extraction and an SDC for each
 # mode, and the partitions' abstracts. The top's sign-off run must have been made, since its
-# parasitics are the ones signed off.
+# parasitics are the ones signed off. Each corner's timing model and each mode's SDC is written
+# in a session of its own (flow/common/handoff.tcl).
 
 HANDOFF_CORNERS := slow:SS fast:FF typical:TT
 
@@ -16,16 +17,18 @@ handoff-$(1):
 		corner=$$$${pair%%:*}; \
 		$(FOIL_ORFS) BANK_VIEWS=$(abspath $(4)) FLOW_VARIANT=$(notdir $(2)) run \
 			RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$$$$corner \
-			CORNERS=$$$$corner FOIL_HANDOFF_MODE=func FOIL_HANDOFF_SDC=$(CURDIR)/constraints/foil.func.sdc \
+			CORNERS=$$$$corner FOIL_HANDOFF_MODE=func FOIL_HANDOFF_PART=model FOIL_HANDOFF_SDC=$(CURDIR)/constraints/foil.func.sdc \
 			FOIL_HANDOFF_ODB=$(abspath $(2))/6_final.odb \
 			FOIL_HANDOFF_SPEF=$(abspath $(3))/parasitics/$$$${pair#*:}.spef \
 			FOIL_HANDOFF_TYPICAL_LIBS="$(abspath $(4))/foil_bank_typical.lib $(abspath $(FOIL_TAG_VIEWS))/foil_tag_typical.lib" \
 			FOIL_HANDOFF_DIR=$(abspath $(BUILD))/handoff/$(1) || exit 1; \
 	done
-	$(FOIL_ORFS) BANK_VIEWS=$(abspath $(4)) FLOW_VARIANT=$(notdir $(2)) run \
-		RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1)_shift \
-		CORNERS=slow FOIL_HANDOFF_MODE=shift FOIL_HANDOFF_SDC=$(CURDIR)/constraints/foil.shift.sdc \
-		FOIL_HANDOFF_ODB=$(abspath $(2))/6_final.odb FOIL_HANDOFF_DIR=$(abspath $(BUILD))/handoff/$(1)
+	for mode in func shift; do \
+		$(FOIL_ORFS) BANK_VIEWS=$(abspath $(4)) FLOW_VARIANT=$(notdir $(2)) run \
+			RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$$$${mode}_sdc \
+			CORNERS=slow FOIL_HANDOFF_MODE=$$$$mode FOIL_HANDOFF_PART=sdc FOIL_HANDOFF_SDC=$(CURDIR)/constraints/foil.$$$$mode.sdc \
+			FOIL_HANDOFF_ODB=$(abspath $(2))/6_final.odb FOIL_HANDOFF_DIR=$(abspath $(BUILD))/handoff/$(1) || exit 1; \
+	done
 	cp $(2)/6_final.gds $(BUILD)/handoff/$(1)/foil.gds
 	cp $(2)/6_final.v $(BUILD)/handoff/$(1)/foil.v
 	for pair in $(HANDOFF_CORNERS); do cp $(3)/parasitics/$$$${pair#*:}.spef $(BUILD)/handoff/$(1)/foil_$$$${pair%%:*}.spef; done
