@@ -127,4 +127,4 @@ bank-eco-signoff-5,2026-12-26,foil_bank,2937b5f,sign-off (whole with --record; s
 ci-fresh-6,2026-12-26,all,29715ce,CI in a fresh clone (rehearsal),,,,,,,,"HOME=(empty) CI=true .ci/run in a fresh clone, 16:21 to 17:24, beside clean-signoff-3, bank-eco-signoff-5 and a routing session (load 20 to 28 on 15 cores): FAIL, the four sign-off runs' bench, coverage and mutant compiles passed sign-off's 60-minute time-out (lock and design passed, the partitions' flow checks, early runs and check_floorplan passed); every other run was then stopped and the rehearsal made again on a quiet machine (ci-fresh-7)"
 ci-fresh-7,2026-12-26,all,7bf7d5c,CI in a fresh clone (rehearsal),,,,,,,,"HOME=(empty) CI=true .ci/run in a fresh clone on a quiet machine, 17:24 to 18:06: make check exited 0 after 2474 s, every step passing (the four sign-off runs 2360 to 2474 s, tb-steppings 424 s, foil-place 773 s)"
 handoff-drive-1,2026-12-26,foil,5320492,hand-off timing model (trial),,,,,,,,"the base top's fast timing model written twice from foil-release-2's FF extraction, with the func SDC as it stands and with a copy of it without its set_driving_cell line: without the driver every clock-to-output arc is 2.8 to 8.9 ps shorter (7.6 ps on average, 238 arcs) and the clock-tree paths 2.6 to 8.9 ps shorter; set_drive 0 on the inputs after the SDC left the model unchanged; flow/common/handoff.tcl now writes the models from the copy without drivers and each mode's SDC in a session of its own"
-handoff-base-3,2026-12-26,foil,58a1e4f,hand-off views (make handoff-base),,,,,,,,"make handoff-base on foil-release-2 with the models written without drivers : 3 model sessions and 2 SDC sessions pass; the SDCs are unchanged, the fast model equals handoff-drive-1's without drivers, the SPEFs differ from the earlier views only in their date line"
+handoff-base-3,2026-12-26,foil,58a1e4f,hand-off views (make handoff-base),,,,,,,,"make handoff-base on foil-release-2 with the models written without drivers: 3 model sessions and 2 SDC sessions pass; the SDCs are unchanged, the fast model equals handoff-drive-1's without drivers, the SPEFs differ from the earlier views only in their date line"
