@@ -754,6 +754,26 @@ So two fixes have been tried on the flat miss: the clock nets' base wires (bank-
 it stands). The miss stays in signoff/pending (``flat_timing_eco``). The ECO bank's and the ECO
 top's sign-off runs above are on bank-eco-fix-1; those on bank-eco-fix-2 are to be made.
 
+Whole run on bank-eco-fix-2 (bank-eco-signoff-6)
+-------------------------------------------------
+
+``signoff run signoff/foil_bank_eco.toml --record -j 8`` on bank-eco-fix-2, with nothing else of
+the project's running beside it but a routing trial, from 18:52 to 20:52::
+
+    OPEN  equiv        5 of 6 items passed, 75 s
+            error registers: 1 of 4316 registers' next states are undecided: parity_q [open: tool: ...]
+    PASS  frozen       5 of 5 items passed, 88 s
+    PASS  bench        15 of 15 items passed, 5965 s
+    PASS  coverage     3 of 3 items passed, 5998 s
+    PASS  drc          3 of 3 items passed, 6046 s
+    PASS  mutants      2 of 2 items passed, 6103 s
+    SIGNOFF OPEN foil_bank_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +12.9 ps at SS and hold +3.8 ps at FF (the figures of bank-eco-signoff-part-5), IR drop
+0.91%, 39.82 mW, coverage 100% of 244 lines and 145 branches, mutants 29 of 30 and 20 of 20.
+Its 14 figures replace bank-eco-signoff-4's in runs/signoff.csv. The ECO bank is open on the
+parity_q row alone, as on bank-eco-fix-1.
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 

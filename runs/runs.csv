@@ -128,3 +128,4 @@ ci-fresh-6,2026-12-26,all,29715ce,CI in a fresh clone (rehearsal),,,,,,,,"HOME=(
 ci-fresh-7,2026-12-26,all,7bf7d5c,CI in a fresh clone (rehearsal),,,,,,,,"HOME=(empty) CI=true .ci/run in a fresh clone on a quiet machine, 17:24 to 18:06: make check exited 0 after 2474 s, every step passing (the four sign-off runs 2360 to 2474 s, tb-steppings 424 s, foil-place 773 s)"
 handoff-drive-1,2026-12-26,foil,5320492,hand-off timing model (trial),,,,,,,,"the base top's fast timing model written twice from foil-release-2's FF extraction, with the func SDC as it stands and with a copy of it without its set_driving_cell line: without the driver every clock-to-output arc is 2.8 to 8.9 ps shorter (7.6 ps on average, 238 arcs) and the clock-tree paths 2.6 to 8.9 ps shorter; set_drive 0 on the inputs after the SDC left the model unchanged; flow/common/handoff.tcl now writes the models from the copy without drivers and each mode's SDC in a session of its own"
 handoff-base-3,2026-12-26,foil,58a1e4f,hand-off views (make handoff-base),,,,,,,,"make handoff-base on foil-release-2 with the models written without drivers: 3 model sessions and 2 SDC sessions pass; the SDCs are unchanged, the fast model equals handoff-drive-1's without drivers, the SPEFs differ from the earlier views only in their date line"
+bank-eco-signoff-6,2026-12-26,foil_bank,5320492,sign-off (whole with --record),12.9,,3.8,,0,4446.1,,"signoff run signoff/foil_bank_eco.toml --record -j 8 on bank-eco-fix-2, 18:52 to 20:52: SIGNOFF OPEN, 28 passed, open on equiv alone (parity_q undecided, the tool: row); setup +12.9 ps at SS, hold +3.8 ps at FF, drc 0, lvs, frozen, IR 0.91%, 39.82 mW; bench 15/15, coverage 100% lines (244) and branches (145), mutants 29/30 and 20/20 (survivor 7, a clock gate's inverted clock, as before); its 14 figures are in runs/signoff.csv"
