@@ -694,10 +694,13 @@ hardly came back (clock-arrivals-2)::
     end   .../eco_fix: 4320 registers, mean clock arrival 271.85 ps at SS
     moved from start to end: mean +1.81 ps, least +0.31 ps, most +5.01 ps
 
-Every register moved at least 0.31 ps, through wires that were the base layout's to the unit:
-the extraction counts each wire's capacitance with its neighbors, and the neighbors were routed
-again. clknet_0_clk_core, the root net, reads 10.87 fF against 10.59 fF in the base layout with
-the same wire. Flat timing on it (flat-fix-2: scripts/flat_timing on sign-off's extraction of
+Every register moved at least 0.31 ps. The copies were the base layout's wires to the unit
+before the detailed route, but the router routed many of them again: in bank-eco-fix-2's final
+database 779 of the 1,606 clock nets have other segments or vias than in the base layout, 607
+of them among the 679 nets with a non-default rule (a comparison of their decoded segments,
+vias and rectangles, made later; see bank-eco-fix-4 below for the cause). The extraction also
+counts each wire's capacitance with its neighbors, which were routed again: clknet_0_clk_core,
+the root net, reads 10.87 fF against 10.59 fF in the base layout. Flat timing on it (flat-fix-2: scripts/flat_timing on sign-off's extraction of
 bank-eco-fix-2 with ``--only parasitics``, foil-eco-signoff-2 and tag-release-1)::
 
     func   SS          -1.2         -1.2         19.0          0.0      0      0 FAIL

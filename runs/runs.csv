@@ -129,3 +129,7 @@ ci-fresh-7,2026-12-26,all,7bf7d5c,CI in a fresh clone (rehearsal),,,,,,,,"HOME=(
 handoff-drive-1,2026-12-26,foil,5320492,hand-off timing model (trial),,,,,,,,"the base top's fast timing model written twice from foil-release-2's FF extraction, with the func SDC as it stands and with a copy of it without its set_driving_cell line: without the driver every clock-to-output arc is 2.8 to 8.9 ps shorter (7.6 ps on average, 238 arcs) and the clock-tree paths 2.6 to 8.9 ps shorter; set_drive 0 on the inputs after the SDC left the model unchanged; flow/common/handoff.tcl now writes the models from the copy without drivers and each mode's SDC in a session of its own"
 handoff-base-3,2026-12-26,foil,58a1e4f,hand-off views (make handoff-base),,,,,,,,"make handoff-base on foil-release-2 with the models written without drivers: 3 model sessions and 2 SDC sessions pass; the SDCs are unchanged, the fast model equals handoff-drive-1's without drivers, the SPEFs differ from the earlier views only in their date line"
 bank-eco-signoff-6,2026-12-26,foil_bank,5320492,sign-off (whole with --record),12.9,,3.8,,0,4446.1,,"signoff run signoff/foil_bank_eco.toml --record -j 8 on bank-eco-fix-2, 18:52 to 20:52: SIGNOFF OPEN, 28 passed, open on equiv alone (parity_q undecided, the tool: row); setup +12.9 ps at SS, hold +3.8 ps at FF, drc 0, lvs, frozen, IR 0.91%, 39.82 mW; bench 15/15, coverage 100% lines (244) and branches (145), mutants 29/30 and 20/20 (survivor 7, a clock gate's inverted clock, as before); its 14 figures are in runs/signoff.csv"
+drt-fix3-1,2026-12-26,foil_bank,5320492,detailed route diagnostic (two passes),,,,,2566,,,"openroad detailed_route -droute_end_iter 1 -output_drc on bank-eco-fix-3's database as it stood before its detailed route (6_eco_fix_grt.odb, every untouched net with its base wire), 6 threads: the same 10,961 and 2,566 markers as bank-eco-fix-3 and no DRT-1231 in these two passes; of the 1,678 M1 and M2 spacing markers, 1,420 lie between a clock net's shapes and the VSS or VDD rails (552 on M1, 868 on M2) and 236 between a clock net and another net; every one of the 679 nets with a non-default rule is a clock net"
+drt-base-1,2026-12-26,foil_bank,5320492,detailed route diagnostic (stopped),,,,,,,,"openroad detailed_route on the base bank's final database (bank-r4, every net routed, nothing to route), 6 threads: 0 markers by 20% of its first pass and 631 by 30%; stopped at 40%, before it wrote a report, so the markers' kinds were not read"
+bank-eco-fix-4,2026-12-26,foil_bank,5b9cd28,ECO fix trial (clone),6.3,0.0,3.5,,392,,,"make bank-eco-fix-steps in a clone with bank-eco-fix-3's kept wires (every untouched net) and, as trials in its working tree, the 679 nets' non-default rules taken off for the detailed route and put back after, and a second routing from the start once the router stopped on DRT-1231 (the net of u_lock_table.entry[32].word[0]/SI then lost its kept wire), 8 threads: the M1 and M2 spacing markers fell from 670 and 1,193 to 11 and 168 in the first pass, the second pass left 664 (2,566 with the rules on), and the router ended with 392 that it could not mend (171 M2 end-of-line keep-out, 63 shorts on M2 to M4); 1,434 clock nets kept the base geometry; setup +6.3 ps, hold +3.5 ps in the flow; mean clock arrival 279.63 ps at SS (+9.58 ps, scripts/clock_arrivals), since the nets routed again came to the LEF's spacing beside the clock wires that had lost their rule (clknet_0_clk_core_regs 16.4 fF against 12.2 fF); not taken"
+clock-wires-1,2026-12-26,foil_bank,5b9cd28,clock wire comparison (diagnostic),,,,,,,,"an odb session decoded every clock net's wire in the base bank and in an ECO bank and compared their segments, vias and rectangles (rules and path splits left out): bank-eco-fix-2 has 827 clock nets with the base geometry and 779 with other geometry, 607 of them among the 679 nets with a non-default rule, so its detailed route routed most of the given-back clock wires with a rule again; bank-eco-fix-4 has 1,434 with the base geometry and 172 without"
