@@ -777,6 +777,26 @@ Setup +12.9 ps at SS and hold +3.8 ps at FF (the figures of bank-eco-signoff-par
 Its 14 figures replace bank-eco-signoff-4's in runs/signoff.csv. The ECO bank is open on the
 parity_q row alone, as on bank-eco-fix-1.
 
+The ECO top on bank-eco-fix-2 (foil-eco-signoff-3)
+--------------------------------------------------
+
+``signoff run signoff/foil_eco.toml --record -j 8 -D build=build``, started after
+bank-eco-signoff-6 had ended, from 20:53 to 23:26::
+
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail foil_bank: build/signoff/foil_bank_eco/report.json says OPEN [open: ...]
+    PASS  frozen       7 of 7 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  power        4 of 4 items passed, 6534 s
+    PASS  bench        16 of 16 items passed, 6743 s
+    SIGNOFF OPEN foil_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +31.8 ps at SS and hold +1.1 ps at FF on the partition views, 194.5 mW at TT, IR 1.68% on
+VDD and 1.76% on VSS, drc (258 rules) and lvs pass, coverage 100% of 674 lines and 99.7% of 310
+branches, mutants 29 of 30 and 20 of 20. The top is open on the ECO bank's parity_q row alone,
+as in foil-eco-signoff-2. Its 16 figures replace foil-eco-signoff-2's in runs/signoff.csv (only
+power moved, 194.461 mW for 194.491).
+
 First routing attempt (bank-eco-7)
 ----------------------------------
 
