@@ -135,3 +135,4 @@ bank-eco-fix-4,2026-12-26,foil_bank,5b9cd28,ECO fix trial (clone),6.3,0.0,3.5,,3
 clock-wires-1,2026-12-26,foil_bank,5b9cd28,clock wire comparison (diagnostic),,,,,,,,"an odb session decoded every clock net's wire in the base bank and in an ECO bank and compared their segments, vias and rectangles (rules and path splits left out): bank-eco-fix-2 has 827 clock nets with the base geometry and 779 with other geometry, 607 of them among the 679 nets with a non-default rule, so its detailed route routed most of the given-back clock wires with a rule again; bank-eco-fix-4 has 1,434 with the base geometry and 172 without"
 foil-eco-signoff-3,2026-12-26,foil,5b9cd28,sign-off (whole with --record),31.8,,1.1,,0,927.64,,"signoff run signoff/foil_eco.toml --record -j 8 -D build=build on the ECO top with bank-eco-fix-2's views and GDS, started after bank-eco-signoff-6 and tag-release-1 had ended, 20:53 to 23:26: SIGNOFF OPEN, 29 passed, open on levels alone (the ECO bank's OPEN on its parity_q row; the tag item passes); setup +31.8 ps at SS, hold +1.1 ps at FF, 194.5 mW, IR 1.68% VDD and 1.76% VSS, drc (258 rules) and lvs pass, bench 16/16, coverage 100% lines and 99.7% branches, mutants 29/30 and 20/20; its 16 figures are in runs/signoff.csv (power 194.461 mW for 194.491)"
 flat-eco-2,2026-12-26,all,5b9cd28,flat timing,-1.2,-1.2,1.1,,,,,"scripts/flat_timing --root build/signoff --top foil_eco --bank foil_bank_eco --tag foil_tag on the whole runs foil-eco-signoff-3, bank-eco-signoff-6 (bank-eco-fix-2) and tag-release-1: FAIL, setup -1.2 ps at SS in func on eng2_grant_ready into u_tag/engine[2].u_queue.read_pointer[6] (the figure of flat-fix-2), hold +1.1 ps at FF, shift passes, 0 slews and loads over"
+handoff-eco-2,2026-12-26,foil,5b9cd28,hand-off views (make handoff-eco),,,,,,,,"make handoff-eco on foil-eco-signoff-3's extraction with bank-eco-fix-2's views (views_eco) and GDS: 3 model sessions written without the input driving cell and 2 SDC sessions pass; build/handoff/eco holds the merged GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF per corner, an SDC per mode and the partition abstracts, with MANIFEST"

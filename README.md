@@ -23,38 +23,42 @@ check passes on those layouts, and `signoff run --release` passes at every level
 runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
 built and run whole at both levels but is not signed off:
 
-- ECO bank, bank-eco-signoff-4 on bank-eco-fix-1 (with `--record`): SIGNOFF OPEN. Every check
-  passes (bench, coverage, mutants, gatesim, drc, lvs, IR, slack +14.3 ps setup at SS and
-  +4.6 ps hold at FF, frozen) but equiv, which leaves parity_q undecided (a `tool:` row, tried
-  four times).
-- ECO top, foil-eco-signoff-2 (the whole run again, with `--record`, after both partitions'
-  runs had ended): SIGNOFF OPEN on levels alone, which reads the ECO bank's OPEN; every other
-  check passes (setup +31.8 ps, hold +1.1 ps, 194.5 mW, IR 1.68% and 1.76%).
+- ECO bank, bank-eco-signoff-6 on bank-eco-fix-2 (with `--record`): SIGNOFF OPEN. Every check
+  passes (bench, coverage, mutants, gatesim, drc, lvs, IR, slack +12.9 ps setup at SS and
+  +3.8 ps hold at FF, frozen) but equiv, which leaves parity_q undecided (a `tool:` row, tried
+  five times).
+- ECO top, foil-eco-signoff-3 (with `--record`, after both partitions' runs had ended): SIGNOFF
+  OPEN on levels alone, which reads the ECO bank's OPEN; every other check passes (setup
+  +31.8 ps, hold +1.1 ps, 194.5 mW, IR 1.68% and 1.76%).
 - Flat timing on the ECO revision fails on the base revision's thinnest path (+2.7 ps in
-  flat-5), whose cells lie in the frozen top and tag: -1.9 ps on bank-eco-fix-1 (flat-eco-1).
-  Its input delays start at the design's mean register clock arrival, and the ECO bank's
-  registers arrive 1.99 ps later on average (`make eco-clock-arrivals`). `make bank-eco-fix`
-  now gives the clock nets the base layout's wires back (bank-eco-fix-2: +12.9 ps setup and
-  +3.8 ps hold in the flow, eco-count PASS), which brings the miss to -1.2 ps (flat-fix-2); the
-  rerouted neighbors still hold the arrivals 1.81 ps late. Keeping every untouched net's base
-  wire (bank-eco-fix-3) could not be routed. The miss is a pending row; the sign-off runs on
-  bank-eco-fix-2, now in the main build, are still to be made.
+  flat-5), whose cells lie in the frozen top and tag: -1.2 ps at SS (flat-eco-2 on the whole
+  runs above; -1.9 ps on bank-eco-fix-1). Its input delays start at the design's mean register
+  clock arrival, and the ECO bank's registers arrive 1.81 ps later on average (`make
+  eco-clock-arrivals`). Three fixes have been tried (runs/bank_eco.rst): the clock nets' base
+  wires (bank-eco-fix-2, the stage's flow), every untouched net's base wire (bank-eco-fix-3,
+  not routable) and the same with the clock nets' non-default rules off for routing
+  (bank-eco-fix-4: routed, but 392 router markers stayed and the registers came 9.6 ps later).
+  The cause of the markers was found: the router checks a kept clock wire's pin stubs at its
+  rule's double spacing against the supply rails. A fourth fix, the kept clock wires given to
+  the router as FIXED (bank-eco-fix-6), cleared those markers but had not finished routing
+  when it was stopped. The miss is a pending row with its best figure.
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
-  handoff-eco`; handoff-eco-1 is from bank-eco-fix-1).
+  handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
+  without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
 - `make bank-eco` is not bit-reproducible (eco-rebuild-1), and a clean-checkout `make signoff`
-  of both revisions has not been completed: clean-signoff-3, started in a fresh clone of
-  `d689903`, built the tag partition, lost the bank's detailed route to the out-of-memory
-  killer on a machine shared with two other routing sessions, and was stopped.
+  of both revisions has not been completed: clean-signoff-3 (a fresh clone of `d689903`) built
+  the tag partition and the bank to global route, and was stopped. It was not resumed this
+  time, since its bank route needs about 18 GB beside the sign-off runs.
 
 **Release 1.0 is not declared** (What is open). The base figures come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the
 clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
-`505fc26` the tag's, the partitions' release runs at `a361c81` and foil-release-2 at `8e91724`.
-The ECO column's figures come from `1feab76` (bank-eco-17, bank-eco-fix-1), `a361c81` and
-`7f86315` (bank-eco-signoff-3 and -4, flat-eco-1, handoff-eco-1), `8e91724`
-(foil-eco-signoff-2), `b48d19f` (bank-eco-fix-2, flat-fix-2, clock-arrivals-1 and -2), `2937b5f`
-(bank-eco-signoff-part-5) and
-`672378d` (bench-steppings-1). runs/runs.csv gives each run's commit, runs/signoff.csv the
+`505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
+the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
+`1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
+clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `5b9cd28` (foil-eco-signoff-3,
+flat-eco-2, handoff-eco-2, bank-eco-fix-4) and `672378d` (bench-steppings-1); earlier ECO runs
+(bank-eco-signoff-4, foil-eco-signoff-2, flat-eco-1) are in runs/runs.csv. runs/runs.csv gives each run's commit, runs/signoff.csv the
 recorded sign-off figures, runs/release.rst the release runs and runs/bank_eco.rst the ECO. RTL
 freeze is at `2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2,
 runs/clean_signoff.rst) rebuilt every level of the base revision from RTL to GDS and gave
@@ -66,23 +70,23 @@ signed-off runs, in 5 h 9 min.
 
 | target | limit | base revision | run | ECO revision |
 |---|---|---|---|---|
-| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-4, tag-release-1, foil-eco-signoff-2) |
-| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-4); no flop added; tag and top as the base |
+| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-6, tag-release-1, foil-eco-signoff-3) |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-6); no flop added; tag and top as the base |
 | cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-1 and on bank-eco-fix-2) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
-| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-2, bench on stepping 1) |
+| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-3, bench on stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
-| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-2); bank 100% lines and branches (bank-eco-signoff-4) |
-| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-2); bank 29/30 and 20/20 (bank-eco-signoff-4; survivor 7 argued) |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +14.3 ps at SS, hold +4.6 ps at FF, 0 slews over (bank-eco-signoff-4 on bank-eco-fix-1, whole run, SIGNOFF OPEN on parity_q's equivalence); the stage's current flow reads +12.9 ps and +3.8 ps on its own extraction (bank-eco-fix-2, not yet signed off) |
+| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-3); bank 100% lines and branches (bank-eco-signoff-6) |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-3); bank 29/30 and 20/20 (bank-eco-signoff-6; survivor 7 argued) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +12.9 ps at SS, hold +3.8 ps at FF, 0 slews over (bank-eco-signoff-6 on bank-eco-fix-2, whole run, SIGNOFF OPEN on parity_q's equivalence; +14.3 and +4.6 ps on bank-eco-fix-1 in bank-eco-signoff-4) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
-| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-2, whole run, SIGNOFF OPEN on levels) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path with bank-eco-fix-2 (flat-fix-2; -1.9 ps with bank-eco-fix-1 in flat-eco-1), hold +1.1 ps at FF, 0 slews over |
-| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-4, foil-eco-signoff-2, flat-fix-2) |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-4); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-2) |
-| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.83 mW on the next stepping's workload (bank-eco-signoff-4); top 194.5 mW (foil-eco-signoff-2) |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-4, foil-eco-signoff-2) |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-3, whole run, SIGNOFF OPEN on levels) |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3; -1.9 ps with bank-eco-fix-1 in flat-eco-1; three fixes tried), hold +1.1 ps at FF, 0 slews over |
+| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-6, foil-eco-signoff-3, flat-eco-2) |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-6); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-3) |
+| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.82 mW on the next stepping's workload (bank-eco-signoff-6); top 194.5 mW (foil-eco-signoff-3) |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-6, foil-eco-signoff-3) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -109,11 +113,14 @@ hand-off) are estimates.
 - `signoff run --release` on every level of the base revision: SIGNOFF PASS at foil_bank
   (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2), with the figures of
   their signed-off runs (runs/release.rst).
-- The ECO bank's whole sign-off run, with `--record` (bank-eco-signoff-4): every check passes
-  but equiv, open on its `tool:` row; its figures are in runs/signoff.csv.
-- The ECO top's whole sign-off run, with `--record` (foil-eco-signoff-2): every check passes
-  but levels, open on the ECO bank's row; its figures are in runs/signoff.csv.
-- Hand-off views of the ECO revision (`make handoff-eco`, handoff-eco-1, from bank-eco-fix-1).
+- The ECO bank's whole sign-off run on its current layout, bank-eco-fix-2, with `--record`
+  (bank-eco-signoff-6): every check passes but equiv, open on its `tool:` row; its figures are
+  in runs/signoff.csv.
+- The ECO top's whole sign-off run on that bank, with `--record` (foil-eco-signoff-3): every
+  check passes but levels, open on the ECO bank's row; its figures are in runs/signoff.csv.
+- Hand-off views of both revisions (`make handoff-base`, `make handoff-eco`: handoff-base-3 and
+  handoff-eco-2, from bank-eco-fix-2), with the top's timing models written without the input
+  driving cell (handoff-drive-1: it had added 7.6 ps to each clock-to-output arc).
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
@@ -133,32 +140,30 @@ hand-off) are estimates.
   guides, and swaps threshold voltages on the routed database (bank-eco-17: -19.9 ps setup,
   -0.3 ps hold). `make bank-eco-fix` repairs on the extracted parasitics, gives the clock nets
   that the ECO left alone the base layout's wires, and routes the other nets again
-  (bank-eco-fix-2: +12.9 ps and +3.8 ps, 142 cells added and 153 moved; bank-eco-fix-1, before
-  the clock wires were kept, read +5.0 ps and +4.6 ps). Open on it:
-  - The sign-off runs on bank-eco-fix-2, which is now the main build's ECO bank: the ECO bank's
-    whole run with `--record` (bank-eco-signoff-5 was started and stopped so that CI runs on a
-    quiet machine), then the ECO top's, then flat timing. The whole runs below are on
-    bank-eco-fix-1; sign-off's physical checks pass on bank-eco-fix-2
-    (bank-eco-signoff-part-5).
-  - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-4): sign-off's equivalence leaves parity_q
-    undecided at its conflict limit, in four runs (a `tool:` row; `make eco-count` finds its
+  (bank-eco-fix-2: +12.9 ps and +3.8 ps, 142 cells added and 153 moved). Open on it:
+  - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-6): sign-off's equivalence leaves parity_q
+    undecided at its conflict limit, in five runs (a `tool:` row; `make eco-count` finds its
     gates the base layout's, and the patch changes none of its RTL).
-  - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-2), which reads the ECO bank's
+  - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-3), which reads the ECO bank's
     OPEN.
   - Flat timing on the ECO revision fails on `eng2_grant_ready` into the tag's read pointer,
-    the base's +2.7 ps path, whose cells are in the frozen top and tag: -1.9 ps at SS on
-    bank-eco-fix-1 (flat-eco-1) and -1.2 ps on bank-eco-fix-2 (flat-fix-2, the best figure).
-    Its input delay starts at the design's mean register clock arrival, and the ECO bank's
-    registers arrive later: 270.05 ps at SS on average in the base bank, 272.04 ps in
-    bank-eco-fix-1 and 271.85 ps in bank-eco-fix-2, whose clock wires are the base layout's
-    but whose neighbors, which the extraction counts, were routed again. Keeping every
-    untouched net's base wire (bank-eco-fix-3) left 665 M1 and 1,013 M2 spacing violations
-    and stopped the router. Two fixes tried; a pending row.
+    the base's +2.7 ps path, whose cells are in the frozen top and tag: -1.2 ps at SS
+    (flat-eco-2, the best figure; -1.9 ps on bank-eco-fix-1). Its input delay starts at the
+    design's mean register clock arrival, which the ECO bank's registers move later (270.05 ps
+    at SS in the base bank, 271.85 ps in bank-eco-fix-2). Three fixes have missed:
+    bank-eco-fix-2 (the clock nets' base wires; its router still routed 607 of the 679 clock
+    nets with a non-default rule again), bank-eco-fix-3 (every untouched net's base wire; not
+    routable) and bank-eco-fix-4 (the same with the rules off for routing: 392 router markers
+    stayed and the registers came 9.6 ps later). The router checks a kept clock wire's pin
+    stubs at its rule's double spacing against the supply rails, which is why kept wires left
+    1,420 markers. bank-eco-fix-6 (kept clock wires given to the router as FIXED, in a clone)
+    cleared them, needed a second routing after DRT-1231, and was stopped unfinished at the end
+    of this working period. A pending row; the release goes on without it once the rest closes.
   - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
     bank-eco-17 through global routing, then detailed routing took another course and ended at
     -11.2 ps and -0.7 ps. A clean-checkout `make signoff` of both revisions (clean-signoff-3,
-    at `d689903`) was stopped after its bank route was killed for want of memory, so the ECO
-    revision has not been shown to close from a clean checkout.
+    at `d689903`) was stopped after its bank route was killed for want of memory, and has not
+    been resumed, so the ECO revision has not been shown to close from a clean checkout.
   - The `--release` runs of foil_bank_eco and foil_eco were not run: their open rows fail them
     under the release bars.
   - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
@@ -177,9 +182,9 @@ hand-off) are estimates.
   writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
   as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
-- Release 1.0 has not been declared: the ECO revision is not signed off on its current bank
-  (bank-eco-fix-2), its flat timing misses after two fixes, and no clean-checkout `make signoff`
-  of it has finished.
+- Release 1.0 has not been declared: no clean-checkout `make signoff` of both revisions has
+  finished. The ECO revision's levels are open on the parity_q `tool:` row and its flat timing
+  misses by 1.2 ps after three fixes; both stay listed.
 
 ## Building and testing
 
