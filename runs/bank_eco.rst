@@ -757,6 +757,58 @@ So two fixes have been tried on the flat miss: the clock nets' base wires (bank-
 it stands). The miss stays in signoff/pending (``flat_timing_eco``). The ECO bank's and the ECO
 top's sign-off runs above are on bank-eco-fix-1; those on bank-eco-fix-2 are to be made.
 
+Why kept wires leave markers, and two more fixes (bank-eco-fix-4 and -6)
+-----------------------------------------------------------------------
+
+Two diagnostic routes with ``-output_drc`` found where the stuck M1 and M2 markers lie.
+drt-fix3-1 ran two passes of the detailed router on bank-eco-fix-3's database as it stood
+before its detailed route (every untouched net with its base wire): the same 10,961 and 2,566
+markers, and of the 1,678 M1 and M2 spacing markers 1,420 lie between a clock net's shapes and
+the VSS or VDD rails, 236 between a clock net and another net::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_lane0.u_fifo.entry\[1\].gated_clk net:VSS
+        bbox = (9.6300, 10.2690) - (9.6660, 10.2870) on Layer M1
+
+The gap there is 18 nm, the LEF's M1 spacing; the 679 clock nets with a non-default rule ask
+for twice that. The router let these pin stubs stand when it routed them, but checks a wire that
+it reads in at the rule's spacing in full. drt-base-1, the router run on the base layout's own
+final database with nothing to route, had 631 markers by a third of its first pass (it was
+stopped before its report). clock-wires-1 then compared the decoded segments and vias of every
+clock net: in bank-eco-fix-2's final database 779 clock nets differ from the base layout, 607
+of them among the 679 with a rule, so the router routed those again around the markers, and the
+given-back wires did not stay.
+
+bank-eco-fix-4 (a clone, ``make bank-eco-fix-steps`` at 8 threads with bank-eco-fix-3's kept
+wires) took the 679 rules off for the detailed route and put them back after it, and routed a
+second time from the start when the router stopped on DRT-1231 (the net of
+``u_lock_table.entry[32].word[0]/SI`` losing its kept wire; the router gives the pin's name as
+the database holds it, with escaped brackets)::
+
+    Number of violations = 8753.   Metal Spacing  11  168 ...  (M1, M2; 670 and 1,193 with the rules)
+    Number of violations = 664.
+    [ERROR DRT-1231] Pin u_lock_table.entry\[32\].word\[0\]$_DFF_P_/SI does not have access point
+    ... second routing ...
+    Number of violations = 392.    (from there to the last pass)
+    worst slack max 6.3 / worst slack min 3.5
+
+1,434 clock nets kept the base geometry, but 392 markers stayed (171 M2 end-of-line keep-out, 63
+shorts on M2 to M4), and the registers came later, not earlier (scripts/clock_arrivals)::
+
+    end   .../eco_fix: 4320 registers, mean clock arrival 279.63 ps at SS
+    moved from start to end: mean +9.58 ps, least +7.44 ps, most +13.80 ps
+
+The nets routed again came to the LEF's spacing beside the clock wires that had lost their rule
+(clknet_0_clk_core_regs 16.4 fF against 12.2 fF). Not taken.
+
+bank-eco-fix-6 (the same clone) keeps the rules and gives the kept clock wires to the router as
+FIXED wiring, which it reads as nets that it must not route again; after routing they are made
+ROUTED again, each copy compared with the wire it replaces. Its first pass had 9 M1 and 178 M2
+spacing markers (9,061 in all), the second 839; the third stopped on DRT-1231 at the same pin,
+and the second routing from the start had not finished its second pass when the working
+period's runs were stopped. Its flow is kept outside the repository as a trial; the stage's
+flow is bank-eco-fix-2's.
+
 Whole run on bank-eco-fix-2 (bank-eco-signoff-6)
 -------------------------------------------------
 
