@@ -56,8 +56,9 @@ clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-sig
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
 `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
-clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `5b9cd28` (foil-eco-signoff-3,
-flat-eco-2, handoff-eco-2, bank-eco-fix-4) and `672378d` (bench-steppings-1); earlier ECO runs
+clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
+bank-eco-fix-4), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
+(bench-steppings-1); earlier ECO runs
 (bank-eco-signoff-4, foil-eco-signoff-2, flat-eco-1) are in runs/runs.csv. runs/runs.csv gives each run's commit, runs/signoff.csv the
 recorded sign-off figures, runs/release.rst the release runs and runs/bank_eco.rst the ECO. RTL
 freeze is at `2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2,
