@@ -805,8 +805,9 @@ bank-eco-fix-6 (the same clone) keeps the rules and gives the kept clock wires t
 FIXED wiring, which it reads as nets that it must not route again; after routing they are made
 ROUTED again, each copy compared with the wire it replaces. Its first pass had 9 M1 and 178 M2
 spacing markers (9,061 in all), the second 839; the third stopped on DRT-1231 at the same pin,
-and the second routing from the start had not finished its second pass when the working
-period's runs were stopped. Its flow is kept outside the repository as a trial; the stage's
+and the second routing from the start went 9,551, 1,317 and 976 at 80% of its third pass, where
+it was stopped so that CI would run on a quiet machine. Neither its timing nor its clock arrivals
+were read. Its flow is kept outside the repository as a trial; the stage's
 flow is bank-eco-fix-2's.
 
 Whole run on bank-eco-fix-2 (bank-eco-signoff-6)

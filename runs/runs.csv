@@ -136,3 +136,4 @@ clock-wires-1,2026-12-26,foil_bank,44daa99,clock wire comparison (diagnostic),,,
 foil-eco-signoff-3,2026-12-26,foil,44daa99,sign-off (whole with --record),31.8,,1.1,,0,927.64,,"signoff run signoff/foil_eco.toml --record -j 8 -D build=build on the ECO top with bank-eco-fix-2's views and GDS, started after bank-eco-signoff-6 and tag-release-1 had ended, 20:53 to 23:26: SIGNOFF OPEN, 29 passed, open on levels alone (the ECO bank's OPEN on its parity_q row; the tag item passes); setup +31.8 ps at SS, hold +1.1 ps at FF, 194.5 mW, IR 1.68% VDD and 1.76% VSS, drc (258 rules) and lvs pass, bench 16/16, coverage 100% lines and 99.7% branches, mutants 29/30 and 20/20; its 16 figures are in runs/signoff.csv (power 194.461 mW for 194.491)"
 flat-eco-2,2026-12-26,all,90c1fc7,flat timing,-1.2,-1.2,1.1,,,,,"scripts/flat_timing --root build/signoff --top foil_eco --bank foil_bank_eco --tag foil_tag on the whole runs foil-eco-signoff-3, bank-eco-signoff-6 (bank-eco-fix-2) and tag-release-1: FAIL, setup -1.2 ps at SS in func on eng2_grant_ready into u_tag/engine[2].u_queue.read_pointer[6] (the figure of flat-fix-2), hold +1.1 ps at FF, shift passes, 0 slews and loads over"
 handoff-eco-2,2026-12-26,foil,00833ba,hand-off views (make handoff-eco),,,,,,,,"make handoff-eco on foil-eco-signoff-3's extraction with bank-eco-fix-2's views (views_eco) and GDS: 3 model sessions written without the input driving cell and 2 SDC sessions pass; build/handoff/eco holds the merged GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF per corner, an SDC per mode and the partition abstracts, with MANIFEST"
+bank-eco-fix-6,2026-12-26,foil_bank,44daa99,ECO fix trial (clone; stopped),,,,,976,,,"make bank-eco-fix-steps in the clone of bank-eco-fix-4 with every untouched net's base wire, the non-default rules kept, and the kept clock wires given to the router as FIXED wiring (made ROUTED again after routing), 8 threads, 21:45 to 00:21: first pass 9,061 markers with 9 M1 and 178 M2 spacing, second 839; DRT-1231 at the third pass on u_lock_table.entry[32].word[0]/SI, whose net then lost its kept wire; the second routing from the start went 9,551, 1,317 and 976 at 80% of its third pass when it was stopped before landing, so that CI runs on a quiet machine; no timing or clock arrivals read; the trial's flow is kept outside the repository"
