@@ -7,6 +7,11 @@
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 SIGNOFF_CORES ?= 4
 SIGNOFF_PENDING ?= signoff/pending
+# Flags for the sign-off command's whole runs: make signoff SIGNOFF_BASE_FLAGS=--release runs the
+# base revision's three configurations against the release bars; SIGNOFF_ECO_FLAGS=--record
+# renews the ECO revision's figures in runs/signoff.csv after a change that moves them.
+SIGNOFF_BASE_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?=
 
 # Named apart from MAKE, so that make -n prints these builds rather than running them
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
@@ -52,13 +57,13 @@ signoff-build-top: signoff-build-bank signoff-build-tag
 # The top's check of levels reads the partitions' own runs, so they go first.
 .PHONY: signoff-run-bank signoff-run-tag signoff-run-top
 signoff-run-bank: signoff-build-bank
-	$(call signoff_step,signoff/foil_bank,signoff run signoff/foil_bank.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,signoff/foil_bank,signoff run signoff/foil_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BASE_FLAGS))
 
 signoff-run-tag: signoff-build-tag
-	$(call signoff_step,signoff/foil_tag,signoff run signoff/foil_tag.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,signoff/foil_tag,signoff run signoff/foil_tag.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BASE_FLAGS))
 
 signoff-run-top: signoff-build-top signoff-run-bank signoff-run-tag
-	$(call signoff_step,signoff/foil,signoff run signoff/foil.toml -j $(SIGNOFF_CORES) -D build=$(BUILD))
+	$(call signoff_step,signoff/foil,signoff run signoff/foil.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BASE_FLAGS) -D build=$(BUILD))
 
 # OWN CHECKS
 .PHONY: signoff-fourstate signoff-scan-bank signoff-scan-tag signoff-scan-top
@@ -111,10 +116,10 @@ signoff-build-top-eco: signoff-build-bank-eco signoff-build-top
 	$(call signoff_step,build/foil_eco,$(SIGNOFF_MAKE) -j1 foil-eco-gds)
 
 signoff-run-bank-eco: signoff-build-bank-eco
-	$(call signoff_step,signoff/foil_bank_eco,signoff run signoff/foil_bank_eco.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,signoff/foil_bank_eco,signoff run signoff/foil_bank_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_FLAGS))
 
 signoff-run-top-eco: signoff-build-top-eco signoff-run-bank-eco signoff-run-tag
-	$(call signoff_step,signoff/foil_eco,signoff run signoff/foil_eco.toml -j $(SIGNOFF_CORES) -D build=$(BUILD))
+	$(call signoff_step,signoff/foil_eco,signoff run signoff/foil_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_FLAGS) -D build=$(BUILD))
 
 signoff-eco-count: signoff-build-bank-eco
 	$(call signoff_step,eco_count,$(SIGNOFF_MAKE) eco-count)

@@ -207,7 +207,7 @@ Debian for `make model`.
 | `make handoff-eco` | the hand-off views of the ECO revision, after its top's sign-off run |
 | `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
 | `make foil-picture` | the floorplan picture above |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks; `make -j3 signoff` runs three steps side by side, `SIGNOFF_CORES` sets each sign-off run's cores (4), `SIGNOFF_BASE_FLAGS=--release` runs the base revision's configurations against the release bars, and `SIGNOFF_ECO_FLAGS=--record` renews the ECO revision's figures in runs/signoff.csv |
 
 `build/` is a link to a folder under /var/cache on a workstation; CI builds inside its clone.
 
