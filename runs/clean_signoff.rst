@@ -57,3 +57,38 @@ the machine's 15 cores, shared with other runs. The top's sign-off alone took 72
 
 Every level and every own check came out of the clean build with the figures of the signed-off
 runs (bank-signoff-3, tag-signoff-3, foil-signoff-4, flat-5) to the tenth of a picosecond.
+
+Both revisions from a clean checkout (clean-signoff-3, in progress)
+------------------------------------------------------------------
+
+clean-signoff-3 is a fresh clone with an empty ``build/``, first at ``d689903``. Its first
+``make -j2 signoff THREADS=8 SIGNOFF_CORES=4`` on 2026-12-26 built the tag partition to GDS and
+passed four-state simulation and the tag's scan shift simulation; the bank's detailed route was
+killed by the kernel's out-of-memory killer beside two other routing sessions, and the run was
+stopped with no verdict.
+
+On 2026-12-27 the clone was brought to ``5ec91ce`` and the build steps of ``make signoff`` were
+run one after another with THREADS=8, so that the whole sign-off can later run on finished
+builds: ``bank-layout``, ``bank-views VIEW_STAGE=6_final``, ``tag-layout``, ``tag-views`` and
+``foil-final``, from 01:17 to 03:34. Every stage through the bank's global route and the tag to
+GDS was kept by the content of its inputs; the bank's detailed route (1 h 43 min), fill, repair
+and views and the top from synthesis to GDS were built. The results match the main build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - against the main build
+   * - foil_bank base 6_final.def, repair 6_final.def and 6_final.v
+     - the same MD5 sums
+   * - foil_tag base 6_final.def
+     - the same MD5 sum
+   * - foil base 6_final.def and 6_final.v
+     - the same MD5 sums
+   * - the repaired bank's and the top's 6_final.gds
+     - the same records; only the dates in the library and structure headers differ
+
+The ECO revision's build steps (``bank-eco``, then ``bank-eco-views`` with the ECO fix, and
+``foil-eco-gds``) started at 03:36. The ECO stage's detailed route takes about two hours and
+the ECO fix's another two, so they span two sessions; no sign-off run of this clone has been made
+yet.

@@ -32,23 +32,27 @@ built and run whole at both levels but is not signed off:
   +31.8 ps, hold +1.1 ps, 194.5 mW, IR 1.68% and 1.76%).
 - Flat timing on the ECO revision fails on the base revision's thinnest path (+2.7 ps in
   flat-5), whose cells lie in the frozen top and tag: -1.2 ps at SS (flat-eco-2 on the whole
-  runs above; -1.9 ps on bank-eco-fix-1). Its input delays start at the design's mean register
-  clock arrival, and the ECO bank's registers arrive 1.81 ps later on average (`make
-  eco-clock-arrivals`). Three fixes have been tried (runs/bank_eco.rst): the clock nets' base
-  wires (bank-eco-fix-2, the stage's flow), every untouched net's base wire (bank-eco-fix-3,
-  not routable) and the same with the clock nets' non-default rules off for routing
-  (bank-eco-fix-4: routed, but 392 router markers stayed and the registers came 9.6 ps later).
-  The cause of the markers was found: the router checks a kept clock wire's pin stubs at its
-  rule's double spacing against the supply rails. A fourth fix, the kept clock wires given to
-  the router as FIXED (bank-eco-fix-6), cleared those markers but had not finished routing
-  when it was stopped. The miss is a pending row with its best figure.
+  runs above; -1.9 ps on bank-eco-fix-1, -1.6 ps on bank-eco-fix-7). Its input delays start at
+  the late arrival of the register nearest the design's mean clock arrival. The ECO bank's
+  registers arrive 1.6 to 1.8 ps later on average (`make eco-clock-arrivals`), since new ECO
+  nets run beside the kept clock trunk; that alone moves the design's mean late arrival by 1.3
+  to 1.5 ps, and the register that the SDC takes as reference then lies 2.5 to 3.1 ps further
+  above the mean than the base's does (flat-ref-1). Four fixes have been routed
+  (runs/bank_eco.rst): the clock nets' base wires (bank-eco-fix-2, the stage's flow), every
+  untouched net's base wire (bank-eco-fix-3, not routable), the same with the clock nets'
+  non-default rules off for routing (bank-eco-fix-4: the registers came 9.6 ps later), and the
+  same with the kept clock wires FIXED while routing (bank-eco-fix-7: routed clean, mean arrival
+  271.62 ps against 270.05 ps in the base, flat -1.6 ps). Keeping new and rerouted nets away
+  from the clock trunk is the next fix that the figures point to; it has not been tried. The
+  miss is a pending row with its best figure.
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
   handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
   without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
 - `make bank-eco` is not bit-reproducible (eco-rebuild-1), and a clean-checkout `make signoff`
-  of both revisions has not been completed: clean-signoff-3 (a fresh clone of `d689903`) built
-  the tag partition and the bank to global route, and was stopped. It was not resumed this
-  time, since its bank route needs about 18 GB beside the sign-off runs.
+  of both revisions has not been completed. clean-signoff-3, a fresh clone now at `5ec91ce`,
+  has rebuilt the base revision's bank, tag and top to GDS with the main build's DEF and
+  netlists (runs/clean_signoff.rst); its ECO builds take two routing sessions of about two
+  hours each and had not finished, and none of its sign-off runs has been made.
 
 **Release 1.0 is not declared** (What is open). The base figures come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the
@@ -57,7 +61,8 @@ clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-sig
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
 `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
 clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
-bank-eco-fix-4), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
+bank-eco-fix-4, bank-eco-fix-7 and clock-arrivals-7 in a patched clone), `de811d3` (flat-fix-7,
+flat-ref-1), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
 (bench-steppings-1); earlier ECO runs
 (bank-eco-signoff-4, foil-eco-signoff-2, flat-eco-1) are in runs/runs.csv. runs/runs.csv gives each run's commit, runs/signoff.csv the
 recorded sign-off figures, runs/release.rst the release runs and runs/bank_eco.rst the ECO. RTL
@@ -83,7 +88,7 @@ signed-off runs, in 5 h 9 min.
 | foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +12.9 ps at SS, hold +3.8 ps at FF, 0 slews over (bank-eco-signoff-6 on bank-eco-fix-2, whole run, SIGNOFF OPEN on parity_q's equivalence; +14.3 and +4.6 ps on bank-eco-fix-1 in bank-eco-signoff-4) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-3, whole run, SIGNOFF OPEN on levels) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3; -1.9 ps with bank-eco-fix-1 in flat-eco-1; three fixes tried), hold +1.1 ps at FF, 0 slews over |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3; -1.9 ps with bank-eco-fix-1 in flat-eco-1, -1.6 ps with bank-eco-fix-7 in flat-fix-7; four fixes tried), hold +1.1 ps at FF, 0 slews over |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-6, foil-eco-signoff-3, flat-eco-2) |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-6); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-3) |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.82 mW on the next stepping's workload (bank-eco-signoff-6); top 194.5 mW (foil-eco-signoff-3) |
@@ -149,22 +154,27 @@ hand-off) are estimates.
     OPEN.
   - Flat timing on the ECO revision fails on `eng2_grant_ready` into the tag's read pointer,
     the base's +2.7 ps path, whose cells are in the frozen top and tag: -1.2 ps at SS
-    (flat-eco-2, the best figure; -1.9 ps on bank-eco-fix-1). Its input delay starts at the
-    design's mean register clock arrival, which the ECO bank's registers move later (270.05 ps
-    at SS in the base bank, 271.85 ps in bank-eco-fix-2). Three fixes have missed:
-    bank-eco-fix-2 (the clock nets' base wires; its router still routed 607 of the 679 clock
-    nets with a non-default rule again), bank-eco-fix-3 (every untouched net's base wire; not
-    routable) and bank-eco-fix-4 (the same with the rules off for routing: 392 router markers
-    stayed and the registers came 9.6 ps later). The router checks a kept clock wire's pin
-    stubs at its rule's double spacing against the supply rails, which is why kept wires left
-    1,420 markers. bank-eco-fix-6 (kept clock wires given to the router as FIXED, in a clone)
-    cleared them, needed a second routing after DRT-1231, and was stopped unfinished at the end
-    of this working period. A pending row; the release goes on without it once the rest closes.
+    (flat-eco-2, the best figure; -1.9 ps on bank-eco-fix-1, -1.6 ps on bank-eco-fix-7). Its
+    input delay starts at the late arrival of the register nearest the design's mean clock
+    arrival, which the ECO bank's registers move later (270.05 ps at SS in the base bank,
+    271.85 ps in bank-eco-fix-2, 271.62 ps in bank-eco-fix-7). flat-ref-1 split the miss: the
+    design's mean late arrival moves 1.3 to 1.5 ps, which alone would take the path from about
+    +0.8 ps to about -0.5 ps, and the reference register lies 31.2 ps above the mean in the base
+    but 33.7 and 34.3 ps above it in the ECO banks. Four fixes have missed: bank-eco-fix-2 (the
+    clock nets' base wires; its router still routed 607 of the 679 clock nets with a
+    non-default rule again), bank-eco-fix-3 (every untouched net's base wire; not routable: the
+    router checks a kept clock wire's pin stubs at its rule's double spacing against the supply
+    rails), bank-eco-fix-4 (the same with the rules off for routing: the registers came 9.6 ps
+    later) and bank-eco-fix-7 (the kept clock wires FIXED while routing, in a clone: routed
+    clean, but new ECO nets run beside clk_core's kept M5 trunk and clknet_0_clk_core is routed
+    again). Keeping new and rerouted nets off the clock trunk is not tried. A pending row; the
+    release goes on without it once the rest closes.
   - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
     bank-eco-17 through global routing, then detailed routing took another course and ended at
-    -11.2 ps and -0.7 ps. A clean-checkout `make signoff` of both revisions (clean-signoff-3,
-    at `d689903`) was stopped after its bank route was killed for want of memory, and has not
-    been resumed, so the ECO revision has not been shown to close from a clean checkout.
+    -11.2 ps and -0.7 ps. A clean-checkout `make signoff` of both revisions (clean-signoff-3)
+    has rebuilt the base revision to GDS with the main build's DEF and netlists; its ECO builds
+    and all its sign-off runs are still to come, so the ECO revision has not been shown to
+    close from a clean checkout.
   - The `--release` runs of foil_bank_eco and foil_eco were not run: their open rows fail them
     under the release bars.
   - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
@@ -185,7 +195,7 @@ hand-off) are estimates.
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
 - Release 1.0 has not been declared: no clean-checkout `make signoff` of both revisions has
   finished. The ECO revision's levels are open on the parity_q `tool:` row and its flat timing
-  misses by 1.2 ps after three fixes; both stay listed.
+  misses by 1.2 ps after four fixes; both stay listed.
 
 ## Building and testing
 
