@@ -45,10 +45,10 @@ ECO_GATES := $(ECO_DIR)/foil_bank_gates.tcl
 
 .PHONY: bank-eco-synth bank-eco-gates bank-eco bank-eco-layout bank-eco-views eco-count
 
-# The ECO's routing sessions run at the thread counts of bank-eco-17 and bank-eco-fix-1, whatever
+# The ECO's routing sessions run at the thread counts of bank-eco-17 and bank-eco-fix-8, whatever
 # THREADS says, since the detailed router's result depends on its thread count.
 ECO_THREADS := 10
-ECO_FIX_THREADS := 14
+ECO_FIX_THREADS := 8
 bank-eco-synth: eco-rtl
 	$(FOIL_STAGE) $(bank_STAMPS)/eco_synth "$(ECO_BANK_RTL) $(bank_SDC)" \
 		"$(foreach file,$(bank_CONFIGS),$(file):HEAD $(file):DESIGN $(file):SYNTHESIS)" \
@@ -89,7 +89,7 @@ bank-eco-steps:
 .PHONY: bank-eco-fix bank-eco-fix-steps
 bank-eco-fix: bank-eco
 	$(FOIL_STAGE) $(bank_STAMPS)/eco_fix \
-		"$(addprefix $(ECO_BANK)/6_final.,odb spef) $(ECO_BANK)/6_eco_base_cells.txt $(bank_REPAIR)/6_final.odb $(addprefix flow/foil_bank/eco,_fix.tcl _clock.tcl _common.tcl _finish.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
+		"$(addprefix $(ECO_BANK)/6_final.,odb spef) $(ECO_BANK)/6_eco_base_cells.txt $(bank_REPAIR)/6_final.odb $(addprefix flow/foil_bank/eco,_fix.tcl _wires.tcl _shield.tcl _common.tcl _finish.tcl) $(bank_SDC) flow/common/asap7_rc.tcl" \
 		"$(call section_bank,FINISHING) $(foreach file,$(bank_CONFIGS),$(file):PLACEMENT $(file):ROUTING)" \
 		"$(addprefix $(ECO_BANK_FIX)/6_final.,odb def v spef sdc)" \
 		$(MAKE) --no-print-directory bank-eco-fix-steps

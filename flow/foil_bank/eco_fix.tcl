@@ -5,9 +5,10 @@
 #   - gives every clock-tree cell and clock gate back its threshold voltage from the base
 #     layout, since the clock tree is frozen (no new routing: the footprint stays);
 #   - repairs setup and hold on the extracted parasitics with every unchanged cell locked;
-#   - legalizes the new and resized cells, routes their nets again globally, gives the clock
-#     nets that the ECO left alone the base layout's wires (eco_clock.tcl), and routes every other
-#     net of the bank in detail from its guides;
+#   - legalizes the new and resized cells, routes their nets again globally, gives every net
+#     that the ECO left alone the base layout's wire (eco_wires.tcl), the kept clock wires as
+#     FIXED wiring, puts obstructions beside the kept trunks of the clock tree (eco_shield.tcl),
+#     and routes the other nets in detail from their guides;
 #   - writes 6_eco_routed.odb and its extracted 6_eco_routed.spef, which eco_finish.tcl then
 #     times, swaps and finishes in the same flow variant.
 # bank-eco-14 routed with -15.8 ps of setup at SS (two x1 patch gates with 10 and 8 loads) and
@@ -198,16 +199,72 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 984 "ECO fix: wires of $bare more nets removed; their guides stay."
-# The frozen clock tree keeps its wires (eco_clock.tcl): each clock net that the ECO left as it
-# was, with no changed cell under its wires on M1 to M3 (a halo of 0), gets the base layout's
-# wire back from FOIL_ECO_BASE, and the detailed router routes only around it. In bank-eco-fix-2
-# this gave back 1,526 of the base layout's 1,606 clock nets; 13 had a pin or cell changed and 67
-# a changed cell under them, and were routed from their guides.
-source [file join [file dirname [info script]] eco_clock.tcl]
-foil_clock_wires_restore $::env(FOIL_ECO_BASE)/6_final.odb 0
+# Each net that the ECO left alone, with no changed cell within 0.3 um of its wire on M1 to M3,
+# gets the base layout's wire back from FOIL_ECO_BASE (eco_wires.tcl), so that the frozen clock
+# tree keeps its wires and their neighbors, and the detailed router routes only the rest.
+source [file join [file dirname [info script]] eco_wires.tcl]
+source [file join [file dirname [info script]] eco_shield.tcl]
+foil_eco_wires_restore $::env(FOIL_ECO_BASE)/6_final.odb 0.3
+# The router stopped with DRT-1231 on this pin in each of three routings with kept wires
+# (bank-eco-fix-3, bank-eco-fix-4 and bank-eco-fix-6), and the retry below routed its net from
+# its guides: the net is routed from its guides from the start. The database holds the name with
+# escaped brackets.
+foreach name [list {u_lock_table.entry\[32\].word\[0\]$_DFF_P_/SI}] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 957 "ECO fix: no pin $name in the database."
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 958 "ECO fix: [$net getName] ($name) is routed from its guides."
+  }
+}
+# Obstructions beside the kept trunks of the clock tree keep the nets routed now off their
+# next four tracks (eco_shield.tcl); they go again after routing.
+foil_eco_shield_create
 write_db $::env(RESULTS_DIR)/6_eco_fix_grt.odb
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1
+# Once its incremental passes are over, the router rips up kept wires around its markers, and a
+# pin of a kept net can then have no access point: the router stops with DRT-1231 (in
+# bank-eco-fix-3 and in bank-eco-fix-4, on the scan input of u_lock_table.entry[32].word[0]).
+# The nets of the pins that it names lose their kept wires, and the routing is made again from
+# the start, at most four times; the database takes the router's result only at its end.
+set attempt 0
+while {1} {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $attempt >= 4} {
+    utl::error FLW 946 "ECO fix: detailed routing stopped ($message) in attempt $attempt."
+  }
+  set bared 0
+  foreach {- pin} $pins {
+    # The router prints the name as the database holds it, with escaped brackets
+    set name $pin
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 947 "ECO fix: the router named pin $name, which the database does not hold."
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr bared
+      utl::info FLW 948 "ECO fix: [$net getName] ($name without an access point) loses its kept wire."
+    }
+  }
+  if {!$bared} {
+    utl::error FLW 949 "ECO fix: no kept wire on the pins that the router named; it stopped with $message."
+  }
+}
+utl::info FLW 950 "ECO fix: detailed routing ended in attempt $attempt."
+foil_eco_shield_release
+foil_eco_wires_release
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_fix_antennas.log
