@@ -21,7 +21,9 @@ bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signof
 check passes on those layouts, and `signoff run --release` passes at every level: foil_bank
 (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2, run after its partitions'
 runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
-built and run whole at both levels but is not signed off:
+built and run whole at both levels but is not signed off. Its whole runs below were made on the
+ECO bank bank-eco-fix-2; the stage's flow now gives bank-eco-fix-8, on which they have still to
+be made again:
 
 - ECO bank, bank-eco-signoff-6 on bank-eco-fix-2 (with `--record`): SIGNOFF OPEN. Every check
   passes (bench, coverage, mutants, gatesim, drc, lvs, IR, slack +12.9 ps setup at SS and
@@ -30,21 +32,16 @@ built and run whole at both levels but is not signed off:
 - ECO top, foil-eco-signoff-3 (with `--record`, after both partitions' runs had ended): SIGNOFF
   OPEN on levels alone, which reads the ECO bank's OPEN; every other check passes (setup
   +31.8 ps, hold +1.1 ps, 194.5 mW, IR 1.68% and 1.76%).
-- Flat timing on the ECO revision fails on the base revision's thinnest path (+2.7 ps in
-  flat-5), whose cells lie in the frozen top and tag: -1.2 ps at SS (flat-eco-2 on the whole
-  runs above; -1.9 ps on bank-eco-fix-1, -1.6 ps on bank-eco-fix-7). Its input delays start at
-  the late arrival of the register nearest the design's mean clock arrival. The ECO bank's
-  registers arrive 1.6 to 1.8 ps later on average (`make eco-clock-arrivals`), since new ECO
-  nets run beside the kept clock trunk; that alone moves the design's mean late arrival by 1.3
-  to 1.5 ps, and the register that the SDC takes as reference then lies 2.5 to 3.1 ps further
-  above the mean than the base's does (flat-ref-1). Four fixes have been routed
-  (runs/bank_eco.rst): the clock nets' base wires (bank-eco-fix-2, the stage's flow), every
-  untouched net's base wire (bank-eco-fix-3, not routable), the same with the clock nets'
-  non-default rules off for routing (bank-eco-fix-4: the registers came 9.6 ps later), and the
-  same with the kept clock wires FIXED while routing (bank-eco-fix-7: routed clean, mean arrival
-  271.62 ps against 270.05 ps in the base, flat -1.6 ps). Keeping new and rerouted nets away
-  from the clock trunk is the next fix that the figures point to; it has not been tried. The
-  miss is a pending row with its best figure.
+- Flat timing on the ECO revision failed on the whole runs above, on the base revision's
+  thinnest path (+2.7 ps in flat-5), whose cells lie in the frozen top and tag: -1.2 ps at SS
+  (flat-eco-2). Its input delays start at the late arrival of the register nearest the design's
+  mean clock arrival, and new ECO nets beside the kept clock trunk made the ECO bank's registers
+  1.6 to 2.0 ps later (flat-ref-1 and runs/bank_eco.rst follow the miss through four fixes).
+  bank-eco-fix-8, the stage's flow now (`d4b67ae`), keeps newly routed nets off the first four
+  tracks beside the clock tree's kept trunks: routed clean, setup +9.5 ps and hold +3.5 ps in
+  the flow, its registers 4.11 ps earlier than in the base, and flat timing on sign-off's
+  extraction of it passes with +3.7 ps at SS and +1.1 ps at FF (flat-fix-8). The pending row
+  stays until the whole runs on it have been made.
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
   handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
   without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
@@ -59,7 +56,7 @@ built and run whole at both levels but is not signed off:
 clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
-`1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
+`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
 clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
 bank-eco-fix-4, bank-eco-fix-7 and clock-arrivals-7 in a patched clone), `de811d3` (flat-fix-7,
 flat-ref-1), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
@@ -78,7 +75,7 @@ signed-off runs, in 5 h 9 min.
 |---|---|---|---|---|
 | cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-6, tag-release-1, foil-eco-signoff-3) |
 | cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-6); no flop added; tag and top as the base |
-| cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-1 and on bank-eco-fix-2) |
+| cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-1, bank-eco-fix-2 and bank-eco-fix-8) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
 | rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-3, bench on stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
@@ -88,7 +85,7 @@ signed-off runs, in 5 h 9 min.
 | foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +12.9 ps at SS, hold +3.8 ps at FF, 0 slews over (bank-eco-signoff-6 on bank-eco-fix-2, whole run, SIGNOFF OPEN on parity_q's equivalence; +14.3 and +4.6 ps on bank-eco-fix-1 in bank-eco-signoff-4) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-3, whole run, SIGNOFF OPEN on levels) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3; -1.9 ps with bank-eco-fix-1 in flat-eco-1, -1.6 ps with bank-eco-fix-7 in flat-fix-7; four fixes tried), hold +1.1 ps at FF, 0 slews over |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path on whole runs with bank-eco-fix-2 (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3); +3.7 ps (PASS) with bank-eco-fix-8 on sign-off's extraction of the bank (flat-fix-8), whole runs on it still to be made, hold +1.1 ps at FF, 0 slews over |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-6, foil-eco-signoff-3, flat-eco-2) |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-6); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-3) |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.82 mW on the next stepping's workload (bank-eco-signoff-6); top 194.5 mW (foil-eco-signoff-3) |
@@ -119,7 +116,7 @@ hand-off) are estimates.
 - `signoff run --release` on every level of the base revision: SIGNOFF PASS at foil_bank
   (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2), with the figures of
   their signed-off runs (runs/release.rst).
-- The ECO bank's whole sign-off run on its current layout, bank-eco-fix-2, with `--record`
+- The ECO bank's whole sign-off run on bank-eco-fix-2, the stage's result until bank-eco-fix-8, with `--record`
   (bank-eco-signoff-6): every check passes but equiv, open on its `tool:` row; its figures are
   in runs/signoff.csv.
 - The ECO top's whole sign-off run on that bank, with `--record` (foil-eco-signoff-3): every
@@ -144,31 +141,27 @@ hand-off) are estimates.
   patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
   repairs at placement with the clock tree kept, routes every net again from the global route's
   guides, and swaps threshold voltages on the routed database (bank-eco-17: -19.9 ps setup,
-  -0.3 ps hold). `make bank-eco-fix` repairs on the extracted parasitics, gives the clock nets
-  that the ECO left alone the base layout's wires, and routes the other nets again
-  (bank-eco-fix-2: +12.9 ps and +3.8 ps, 142 cells added and 153 moved). Open on it:
+  -0.3 ps hold). `make bank-eco-fix` repairs on the extracted parasitics, gives every net that
+  the ECO left alone the base layout's wire, the clock nets' as FIXED wiring, puts obstructions
+  beside the clock tree's kept trunks, and routes the other nets again (bank-eco-fix-8: +9.5 ps
+  and +3.5 ps in the flow, 142 cells added and 153 moved). The whole runs below were made on
+  bank-eco-fix-2 (+12.9 ps and +3.8 ps at sign-off) and are to be made again on
+  bank-eco-fix-8. Open on it:
   - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-6): sign-off's equivalence leaves parity_q
     undecided at its conflict limit, in five runs (a `tool:` row; `make eco-count` finds its
     gates the base layout's, and the patch changes none of its RTL).
   - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-3), which reads the ECO bank's
     OPEN.
-  - Flat timing on the ECO revision fails on `eng2_grant_ready` into the tag's read pointer,
-    the base's +2.7 ps path, whose cells are in the frozen top and tag: -1.2 ps at SS
-    (flat-eco-2, the best figure; -1.9 ps on bank-eco-fix-1, -1.6 ps on bank-eco-fix-7). Its
-    input delay starts at the late arrival of the register nearest the design's mean clock
-    arrival, which the ECO bank's registers move later (270.05 ps at SS in the base bank,
-    271.85 ps in bank-eco-fix-2, 271.62 ps in bank-eco-fix-7). flat-ref-1 split the miss: the
-    design's mean late arrival moves 1.3 to 1.5 ps, which alone would take the path from about
-    +0.8 ps to about -0.5 ps, and the reference register lies 31.2 ps above the mean in the base
-    but 33.7 and 34.3 ps above it in the ECO banks. Four fixes have missed: bank-eco-fix-2 (the
-    clock nets' base wires; its router still routed 607 of the 679 clock nets with a
-    non-default rule again), bank-eco-fix-3 (every untouched net's base wire; not routable: the
-    router checks a kept clock wire's pin stubs at its rule's double spacing against the supply
-    rails), bank-eco-fix-4 (the same with the rules off for routing: the registers came 9.6 ps
-    later) and bank-eco-fix-7 (the kept clock wires FIXED while routing, in a clone: routed
-    clean, but new ECO nets run beside clk_core's kept M5 trunk and clknet_0_clk_core is routed
-    again). Keeping new and rerouted nets off the clock trunk is not tried. A pending row; the
-    release goes on without it once the rest closes.
+  - Flat timing on the ECO revision on whole runs: -1.2 ps at SS on `eng2_grant_ready` into the
+    tag's read pointer (flat-eco-2, on bank-eco-fix-2), the base's +2.7 ps path, whose cells are
+    in the frozen top and tag. Its input delay starts at the late arrival of the register nearest
+    the design's mean clock arrival. flat-ref-1 split the miss: new ECO nets beside the kept
+    clock trunk moved the design's mean late arrival 1.3 to 1.5 ps, and the register taken as
+    reference lay 2.5 to 3.1 ps further above the mean than the base's. Four fixes missed
+    (bank-eco-fix-2, -3, -4 and -7); the fifth, bank-eco-fix-8, keeps newly routed nets off the
+    trunks' next four tracks and passes on sign-off's extraction of the bank with +3.7 ps
+    (flat-fix-8). The pending row stays until the ECO bank's and top's whole runs on
+    bank-eco-fix-8 and flat timing on them have been made.
   - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
     bank-eco-17 through global routing, then detailed routing took another course and ended at
     -11.2 ps and -0.7 ps. A clean-checkout `make signoff` of both revisions (clean-signoff-3)
@@ -194,8 +187,8 @@ hand-off) are estimates.
   as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
 - Release 1.0 has not been declared: no clean-checkout `make signoff` of both revisions has
-  finished. The ECO revision's levels are open on the parity_q `tool:` row and its flat timing
-  misses by 1.2 ps after four fixes; both stay listed.
+  finished. The ECO revision's levels are open on the parity_q `tool:` row, and its flat timing
+  passes on bank-eco-fix-8 only on sign-off's extraction of the bank so far; both stay listed.
 
 ## Building and testing
 
@@ -213,7 +206,7 @@ Debian for `make model`.
 | `make bank-repair-gds` | the timing repair on the bank's routed database, and its GDS (the top takes none) |
 | `make eco-rtl`, `make eco-lint`, `make eco-unit` | the next stepping's patch applied to a copy of the RTL, its lint and the bank unit test on it |
 | `make tb-steppings` | every bench run on both steppings (also a CI step) |
-| `make bank-eco`, `make bank-eco-fix`, `make bank-eco-layout`, `make eco-count`, `make bank-eco-image`, `make eco-clock-arrivals` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement, routing and threshold-voltage swap; the last violations repaired on the routed bank's extracted parasitics, the clock nets given their base wires and the rest routed again; GDS; cells added and moved; a picture of the added and moved cells; the registers' clock arrivals against the base bank |
+| `make bank-eco`, `make bank-eco-fix`, `make bank-eco-layout`, `make eco-count`, `make bank-eco-image`, `make eco-clock-arrivals` | the ECO on the routed bank: synthesis of the next stepping, gate patch, placement, routing and threshold-voltage swap; the last violations repaired on the routed bank's extracted parasitics, every untouched net given its base wire, obstructions beside the kept clock trunks, and the rest routed again; GDS; cells added and moved; a picture of the added and moved cells; the registers' clock arrivals against the base bank |
 | `make handoff-eco` | the hand-off views of the ECO revision, after its top's sign-off run |
 | `make handoff-base` | the hand-off views of the base revision, after the top's sign-off run |
 | `make foil-picture` | the floorplan picture above |
