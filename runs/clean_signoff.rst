@@ -88,7 +88,10 @@ and views and the top from synthesis to GDS were built. The results match the ma
    * - the repaired bank's and the top's 6_final.gds
      - the same records; only the dates in the library and structure headers differ
 
-The ECO revision's build steps (``bank-eco``, then ``bank-eco-views`` with the ECO fix, and
-``foil-eco-gds``) started at 03:36. The ECO stage's detailed route takes about two hours and
-the ECO fix's another two, so they span two sessions; no sign-off run of this clone has been made
-yet.
+``make bank-eco THREADS=8`` then rebuilt the ECO stage from 03:36 to 05:27 (the next
+stepping's synthesis, the gate patch, placement and the stage's detailed route at its 10 threads,
+12,208 markers down to 0 in nine passes). It ended at -14.4 ps setup and -1.0 ps hold with 21
+slews over, which the ECO fix repairs; bank-eco-17 in the main build ended at -19.9 ps and
+-0.3 ps, since ``make bank-eco`` is not bit-reproducible (eco-rebuild-1). The clone was then
+brought to ``8115318``, whose ECO fix is bank-eco-fix-8's flow. The ECO fix (about 1 h 40 min at
+its 8 threads), the ECO views and GDS, and every sign-off run of the clone are still to be made.

@@ -40,8 +40,12 @@ be made again:
   bank-eco-fix-8, the stage's flow now (`d4b67ae`), keeps newly routed nets off the first four
   tracks beside the clock tree's kept trunks: routed clean, setup +9.5 ps and hold +3.5 ps in
   the flow, its registers 4.11 ps earlier than in the base, and flat timing on sign-off's
-  extraction of it passes with +3.7 ps at SS and +1.1 ps at FF (flat-fix-8). The pending row
-  stays until the whole runs on it have been made.
+  extraction of it passes with +3.7 ps at SS and +1.1 ps at FF (flat-fix-8). Partial sign-off
+  runs on it in the main build pass every check they ran: the bank's frozen, slack, clocks,
+  electrical, drc, lvs and routing with setup +19.4 ps at SS and hold +3.5 ps at FF
+  (bank-eco-signoff-part-8), the top's frozen, slack, clocks and electrical with +31.8 ps and
+  +1.1 ps (foil-eco-signoff-part-8), and flat timing on both gives +3.7 ps and +1.1 ps
+  (flat-part-8). The pending row stays until the whole runs on it have been made.
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
   handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
   without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
@@ -56,7 +60,7 @@ be made again:
 clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
-`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
+`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8, bank-eco-signoff-part-8), `8115318` (foil-eco-signoff-part-8, flat-part-8), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
 clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
 bank-eco-fix-4, bank-eco-fix-7 and clock-arrivals-7 in a patched clone), `de811d3` (flat-fix-7,
 flat-ref-1), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
@@ -82,10 +86,10 @@ signed-off runs, in 5 h 9 min.
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-3); bank 100% lines and branches (bank-eco-signoff-6) |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-3); bank 29/30 and 20/20 (bank-eco-signoff-6; survivor 7 argued) |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +12.9 ps at SS, hold +3.8 ps at FF, 0 slews over (bank-eco-signoff-6 on bank-eco-fix-2, whole run, SIGNOFF OPEN on parity_q's equivalence; +14.3 and +4.6 ps on bank-eco-fix-1 in bank-eco-signoff-4) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +19.4 ps at SS, hold +3.5 ps at FF on bank-eco-fix-8 (bank-eco-signoff-part-8, partial run); the whole run bank-eco-signoff-6 was on bank-eco-fix-2: +12.9 and +3.8 ps, 0 slews over, SIGNOFF OPEN on parity_q's equivalence |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
 | foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-3, whole run, SIGNOFF OPEN on levels) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path on whole runs with bank-eco-fix-2 (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3); +3.7 ps (PASS) with bank-eco-fix-8 on sign-off's extraction of the bank (flat-fix-8), whole runs on it still to be made, hold +1.1 ps at FF, 0 slews over |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path on whole runs with bank-eco-fix-2 (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3); +3.7 ps (PASS) with bank-eco-fix-8 (flat-fix-8, and flat-part-8 on partial runs of the bank and top), whole runs on it still to be made; hold +1.1 ps at FF, 0 slews over |
 | slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-6, foil-eco-signoff-3, flat-eco-2) |
 | IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-6); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-3) |
 | power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.82 mW on the next stepping's workload (bank-eco-signoff-6); top 194.5 mW (foil-eco-signoff-3) |
