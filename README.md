@@ -45,7 +45,10 @@ be made again:
   electrical, drc, lvs and routing with setup +19.4 ps at SS and hold +3.5 ps at FF
   (bank-eco-signoff-part-8), the top's frozen, slack, clocks and electrical with +31.8 ps and
   +1.1 ps (foil-eco-signoff-part-8), and flat timing on both gives +3.7 ps and +1.1 ps
-  (flat-part-8). The pending row stays until the whole runs on it have been made.
+  (flat-part-8). A second partial run of the bank passed placement, size, structure, grid,
+  macros, corners, sdc, constrained and exceptions, left parity_q undecided in equiv again (the
+  `tool:` row), and was stopped before power and ir had a result (bank-eco-signoff-part-8b).
+  The pending row stays until the whole runs on it have been made.
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
   handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
   without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
@@ -60,7 +63,7 @@ be made again:
 clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
-`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8, bank-eco-signoff-part-8), `8115318` (foil-eco-signoff-part-8, flat-part-8), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
+`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8, bank-eco-signoff-part-8), `8115318` (foil-eco-signoff-part-8, flat-part-8), `99e5ccd` (bank-eco-signoff-part-8b), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
 clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
 bank-eco-fix-4, bank-eco-fix-7 and clock-arrivals-7 in a patched clone), `de811d3` (flat-fix-7,
 flat-ref-1), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
