@@ -36,13 +36,13 @@ foil_bank_eco,core_area_um2,8507.56
 foil_bank_eco,die_area_um2,8910.9
 foil_bank_eco,excepted_endpoints,0
 foil_bank_eco,exceptions,4
-foil_bank_eco,hold_slack_ns,0.003776
+foil_bank_eco,hold_slack_ns,0.003538
 foil_bank_eco,period_ns,1.25
-foil_bank_eco,power_mw,39.8185
-foil_bank_eco,setup_slack_ns,0.012921
+foil_bank_eco,power_mw,39.8134
+foil_bank_eco,setup_slack_ns,0.019363
 foil_bank_eco,synth_cells,29072
 foil_bank_eco,timed_endpoints,18440
-foil_bank_eco,wire_length_um,204064
+foil_bank_eco,wire_length_um,204694
 foil_eco,aspect_ratio,1.55561
 foil_eco,bench_cycles,21303
 foil_eco,bench_quads_per_cycle,2
