@@ -93,5 +93,46 @@ stepping's synthesis, the gate patch, placement and the stage's detailed route a
 12,208 markers down to 0 in nine passes). It ended at -14.4 ps setup and -1.0 ps hold with 21
 slews over, which the ECO fix repairs; bank-eco-17 in the main build ended at -19.9 ps and
 -0.3 ps, since ``make bank-eco`` is not bit-reproducible (eco-rebuild-1). The clone was then
-brought to ``8115318``, whose ECO fix is bank-eco-fix-8's flow. The ECO fix (about 1 h 40 min at
-its 8 threads), the ECO views and GDS, and every sign-off run of the clone are still to be made.
+brought to ``8115318``, whose ECO fix is bank-eco-fix-8's flow.
+
+On 2026-12-27 the clone was brought to ``616cf84`` and ``make -j1 THREADS=8 bank-eco-views`` and
+``make -j1 THREADS=8 foil-eco-gds`` ran from 07:42 to 09:13 (clean-signoff-3-fix). Every stage up
+to the ECO stage was kept by the content of its inputs; the ECO fix, its views at each corner in a
+session of its own, and the ECO top's GDS were built::
+
+    [INFO FLW-0996] ECO wires: 31851 routed nets in the base layout, 1606 of them clock nets;
+                    28165 given their base wire back, 1438 of them clock nets ...
+    [INFO FLW-0959] ECO shield: 31 kept trunk clock nets, 310 obstructions over 1437.7 um,
+                    530 kept signal wires in them routed again.
+    Number of violations = 11677.  1067.  590.  30.  3.  0.
+    worst slack max 12.5 / worst slack min 5.5       (the flow's timing after extraction)
+
+The main build's bank-eco-fix-8 gave +9.5 ps and +3.5 ps in the flow. The clone's ECO bank is its
+own layout, since its ECO stage was (see above). Read from the clone's databases:
+
+- ``make eco-count``: 143 cells added (limit 150) and 152 moved (limit 300), 12 removed,
+  parity_q's cone the base layout's: PASS.
+- ``make eco-clock-arrivals``: mean clock arrival 265.85 ps at SS against the base's 270.05 ps
+  (-4.19 ps; bank-eco-fix-8 in the main build: -4.11 ps).
+- Flat timing on the clone's ECO bank (sign-off's extraction from the clone's own whole run of
+  foil_bank_eco, below) with the main build's foil-eco-signoff-4 top and tag-release-1, by
+  ``scripts/flat_timing --root`` on a folder that links the three runs (flat-clean-3): PASS,
+  setup +3.6 ps at SS on the base's thinnest path (eng2_grant_ready into the tag's read
+  pointer) and hold +1.1 ps at FF, no slew or load over its limit. The frozen top and tag are
+  the same files in the clone and the main build (the MD5 sums above).
+
+The clone's whole sign-off run of foil_bank_eco was started at 09:33 with ``signoff run
+signoff/foil_bank_eco.toml --record -j 5`` on its own, not as a step of ``make signoff``
+(clean-signoff-3-bank-eco), and ended at 11:44::
+
+    OPEN  equiv        5 of 6 items passed, 2336 s
+    PASS  bench        15 of 15 items passed, 5716 s
+    PASS  drc          3 of 3 items passed, 6924 s
+    PASS  mutants      2 of 2 items passed, 7870 s
+    figures: ... power_mw=39.812 period_ns=1.25 setup_slack_ns=0.019369 hold_slack_ns=0.00548 ...
+    SIGNOFF OPEN foil_bank_eco (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+It is open on the parity_q row alone, as in the main build (bank-eco-signoff-7: +19.4 ps and
++3.5 ps). So the ECO stage, rebuilt from a clean checkout with another detailed route, signs off
+as the main build's does, with flat timing passing on it (flat-clean-3, above). The clone's own
+``make -j3 signoff`` of both revisions, with the builds all standing, is still to be run.

@@ -54,7 +54,7 @@ foil_eco,exceptions,6
 foil_eco,hold_slack_ns,0.001095
 foil_eco,max_delays_ns,3.46446
 foil_eco,period_ns,1.25
-foil_eco,power_mw,194.461
+foil_eco,power_mw,194.439
 foil_eco,setup_slack_ns,0.031827
 foil_eco,synth_cells,4081
 foil_eco,timed_endpoints,5548

@@ -21,82 +21,69 @@ bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signof
 check passes on those layouts, and `signoff run --release` passes at every level: foil_bank
 (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2, run after its partitions'
 runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
-built and run whole at both levels but is not signed off. Its whole runs below were made on the
-ECO bank bank-eco-fix-2; the stage's flow now gives bank-eco-fix-8, on which they have still to
-be made again:
+built and run whole at both levels on the stage's result bank-eco-fix-8, and is SIGNOFF OPEN on
+one `tool:` row:
 
-- ECO bank, bank-eco-signoff-6 on bank-eco-fix-2 (with `--record`): SIGNOFF OPEN. Every check
-  passes (bench, coverage, mutants, gatesim, drc, lvs, IR, slack +12.9 ps setup at SS and
-  +3.8 ps hold at FF, frozen) but equiv, which leaves parity_q undecided (a `tool:` row, tried
-  five times).
-- ECO top, foil-eco-signoff-3 (with `--record`, after both partitions' runs had ended): SIGNOFF
-  OPEN on levels alone, which reads the ECO bank's OPEN; every other check passes (setup
-  +31.8 ps, hold +1.1 ps, 194.5 mW, IR 1.68% and 1.76%).
-- Flat timing on the ECO revision failed on the whole runs above, on the base revision's
-  thinnest path (+2.7 ps in flat-5), whose cells lie in the frozen top and tag: -1.2 ps at SS
-  (flat-eco-2). Its input delays start at the late arrival of the register nearest the design's
-  mean clock arrival, and new ECO nets beside the kept clock trunk made the ECO bank's registers
-  1.6 to 2.0 ps later (flat-ref-1 and runs/bank_eco.rst follow the miss through four fixes).
-  bank-eco-fix-8, the stage's flow now (`d4b67ae`), keeps newly routed nets off the first four
-  tracks beside the clock tree's kept trunks: routed clean, setup +9.5 ps and hold +3.5 ps in
-  the flow, its registers 4.11 ps earlier than in the base, and flat timing on sign-off's
-  extraction of it passes with +3.7 ps at SS and +1.1 ps at FF (flat-fix-8). Partial sign-off
-  runs on it in the main build pass every check they ran: the bank's frozen, slack, clocks,
-  electrical, drc, lvs and routing with setup +19.4 ps at SS and hold +3.5 ps at FF
-  (bank-eco-signoff-part-8), the top's frozen, slack, clocks and electrical with +31.8 ps and
-  +1.1 ps (foil-eco-signoff-part-8), and flat timing on both gives +3.7 ps and +1.1 ps
-  (flat-part-8). A second partial run of the bank passed placement, size, structure, grid,
-  macros, corners, sdc, constrained and exceptions, left parity_q undecided in equiv again (the
-  `tool:` row), and was stopped before power and ir had a result (bank-eco-signoff-part-8b).
-  The pending row stays until the whole runs on it have been made.
+- ECO bank, bank-eco-signoff-7 (with `--record`): SIGNOFF OPEN. Every check passes (bench,
+  coverage, mutants, gatesim, drc, lvs, IR, frozen, slack +19.4 ps setup at SS and +3.5 ps hold
+  at FF) but equiv, which leaves parity_q undecided at sign-off's conflict limit (a `tool:` row,
+  tried seven times).
+- ECO top, foil-eco-signoff-4 (with `--record`, after the bank's run had ended): SIGNOFF OPEN on
+  levels alone, which reads the ECO bank's OPEN; every other check passes (setup +31.8 ps, hold
+  +1.1 ps, 194.4 mW, IR 1.68% and 1.76%).
+- Flat timing on those whole runs passes: setup +3.7 ps at SS on the base's thinnest path (+2.7 ps
+  in the base), hold +1.1 ps at FF, no slew over (flat-eco-3). The earlier miss (-1.2 ps on
+  bank-eco-fix-2, flat-eco-2) came from new ECO nets beside the kept clock trunks; bank-eco-fix-8
+  keeps newly routed nets off the trunks' next four tracks (runs/bank_eco.rst).
 - The hand-off views of both revisions are built by make (`make handoff-base`, `make
-  handoff-eco`; handoff-base-3 and handoff-eco-2). The top's timing models are now written
-  without the input driving cell, which had added 7.6 ps to each clock-to-output arc.
-- `make bank-eco` is not bit-reproducible (eco-rebuild-1), and a clean-checkout `make signoff`
-  of both revisions has not been completed. clean-signoff-3, a fresh clone now at `5ec91ce`,
-  has rebuilt the base revision's bank, tag and top to GDS with the main build's DEF and
-  netlists (runs/clean_signoff.rst); its ECO builds take two routing sessions of about two
-  hours each and had not finished, and none of its sign-off runs has been made.
+  handoff-eco`; handoff-base-3, and handoff-eco-3 on bank-eco-fix-8).
+- From a clean checkout (clean-signoff-3, runs/clean_signoff.rst): the base revision's bank, tag
+  and top were rebuilt to GDS with the main build's DEF and netlists, and the ECO stage, fix,
+  views and ECO top's GDS were rebuilt (143 cells added, 152 moved). `make bank-eco` is not
+  bit-reproducible, so the clone's ECO bank is a layout of its own; its whole sign-off run is
+  SIGNOFF OPEN on the same parity_q row alone with +19.4 ps and +5.5 ps
+  (clean-signoff-3-bank-eco), and flat timing on it passes with +3.6 ps and +1.1 ps
+  (flat-clean-3). The clone's `make signoff` of both revisions in one run has not been made.
+- `signoff run --release` on foil_bank_eco and foil_eco: see What is open.
 
 **Release 1.0 is not declared** (What is open). The base figures come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the
 clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-signoff-4 at
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
-`d4b67ae` (bank-eco-fix-8, clock-arrivals-8, flat-fix-8, bank-eco-signoff-part-8), `8115318` (foil-eco-signoff-part-8, flat-part-8), `99e5ccd` (bank-eco-signoff-part-8b), `1feab76` (bank-eco-17, bank-eco-fix-1), `b48d19f` (bank-eco-fix-2, flat-fix-2,
-clock-arrivals-1 and -2), `5320492` (bank-eco-signoff-6), `44daa99` (foil-eco-signoff-3,
-bank-eco-fix-4, bank-eco-fix-7 and clock-arrivals-7 in a patched clone), `de811d3` (flat-fix-7,
-flat-ref-1), `90c1fc7` (flat-eco-2), `00833ba` (handoff-eco-2) and `672378d`
-(bench-steppings-1); earlier ECO runs
-(bank-eco-signoff-4, foil-eco-signoff-2, flat-eco-1) are in runs/runs.csv. runs/runs.csv gives each run's commit, runs/signoff.csv the
-recorded sign-off figures, runs/release.rst the release runs and runs/bank_eco.rst the ECO. RTL
-freeze is at `2e6938b`. A `make signoff` from a clean checkout of `379eec4` (clean-signoff-2,
-runs/clean_signoff.rst) rebuilt every level of the base revision from RTL to GDS and gave
-SIGNOFF PASS at foil_bank, foil_tag and foil, with flat timing, the scan shift simulations, the
-four-state simulation, check_targets and check_floorplan passing, all with the figures of the
-signed-off runs, in 5 h 9 min.
+`616cf84` (bank-eco-signoff-7, foil-eco-signoff-4, clean-signoff-3-fix and
+clean-signoff-3-bank-eco), `4788b89` (flat-eco-3, flat-clean-3, handoff-eco-3), `d4b67ae`
+(bank-eco-fix-8, clock-arrivals-8, flat-fix-8) and `672378d` (bench-steppings-1); the runs on
+the earlier ECO fixes (bank-eco-fix-1 to -7, bank-eco-signoff-2 to -6, foil-eco-signoff-1 to -3,
+flat-eco-1 and -2, handoff-eco-1 and -2) are in runs/runs.csv and runs/bank_eco.rst. runs/runs.csv
+gives each run's commit, runs/signoff.csv the recorded sign-off figures, runs/release.rst the
+release runs and runs/bank_eco.rst the ECO. RTL freeze is at `2e6938b`. A `make signoff` from a
+clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt every level of the
+base revision from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
+timing, the scan shift simulations, the four-state simulation, check_targets and check_floorplan
+passing, all with the figures of the signed-off runs, in 5 h 9 min.
 
 ## Targets and results
 
 | target | limit | base revision | run | ECO revision |
 |---|---|---|---|---|
-| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-6, tag-release-1, foil-eco-signoff-3) |
-| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-6); no flop added; tag and top as the base |
-| cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-1, bank-eco-fix-2 and bank-eco-fix-8) |
+| cells, whole design | about 108,000 (estimate) | 127,681 at synthesis (4 x 29,020 + 7,515 + 4,086); 143,363 placed | bank-synth-3, tag-signoff-1, check_targets | 127,884 at synthesis (4 x 29,072 + 7,515 + 4,081; bank-eco-signoff-7, tag-release-1, foil-eco-signoff-4) |
+| cells, each level | sign-off ceilings 40,000, 36,000, 20,000 (twice the estimates of 20,000, 18,000, 10,000) | 29,020, 7,515, 4,081 | bank-synth-3, tag-signoff-1, foil-signoff-4 | bank 29,072 at the next stepping's synthesis (bank-eco-signoff-7); no flop added; tag and top as the base |
+| cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-8); 143 and 152 on the clean clone's own ECO bank (clean-signoff-3-fix) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
-| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-3, bench on stepping 1) |
+| rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-4, bench on stepping 1) |
 | unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
-| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-3); bank 100% lines and branches (bank-eco-signoff-6) |
-| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-3); bank 29/30 and 20/20 (bank-eco-signoff-6; survivor 7 argued) |
-| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +19.4 ps at SS, hold +3.5 ps at FF on bank-eco-fix-8 (bank-eco-signoff-part-8, partial run); the whole run bank-eco-signoff-6 was on bank-eco-fix-2: +12.9 and +3.8 ps, 0 slews over, SIGNOFF OPEN on parity_q's equivalence |
+| bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-4); bank 100% lines and branches (bank-eco-signoff-7) |
+| mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-4); bank 29/30 and 20/20 (bank-eco-signoff-7; survivor 7 argued) |
+| foil_bank timing | slack >= 0 | setup +19.9 ps at SS, hold +5.4 ps at FF, both modes | bank-signoff-3, clean-signoff-2 | setup +19.4 ps at SS, hold +3.5 ps at FF, 0 slews over (bank-eco-signoff-7, whole run, SIGNOFF OPEN on parity_q's equivalence); the clean clone's own ECO bank +19.4 and +5.5 ps (clean-signoff-3-bank-eco) |
 | foil_tag timing | slack >= 0 | setup +33.7 ps at SS, hold +7.5 ps at FF | tag-signoff-3, clean-signoff-2, tag-signoff-4 | frozen |
-| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-3, whole run, SIGNOFF OPEN on levels) |
-| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | **setup -1.2 ps at SS (FAIL)** on the base's thinnest path on whole runs with bank-eco-fix-2 (flat-eco-2 on bank-eco-signoff-6 and foil-eco-signoff-3); +3.7 ps (PASS) with bank-eco-fix-8 (flat-fix-8, and flat-part-8 on partial runs of the bank and top), whole runs on it still to be made; hold +1.1 ps at FF, 0 slews over |
-| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-6, foil-eco-signoff-3, flat-eco-2) |
-| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-6); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-3) |
-| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.82 mW on the next stepping's workload (bank-eco-signoff-6); top 194.5 mW (foil-eco-signoff-3) |
-| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-6, foil-eco-signoff-3) |
+| foil timing on the partition views | slack >= 0 | setup +31.8 ps at SS, hold +1.1 ps at FF | foil-signoff-4, clean-signoff-2, foil-release-2 | setup +31.8 ps at SS, hold +1.1 ps at FF (foil-eco-signoff-4, whole run, SIGNOFF OPEN on levels) |
+| flat timing across the hierarchy | slack >= 0, slews within 320 ps | setup +2.7 ps at SS, hold +1.1 ps at FF, 0 slews over | flat-5, clean-signoff-2, flat-6 | setup +3.7 ps at SS, hold +1.1 ps at FF, 0 slews over (flat-eco-3 on bank-eco-signoff-7 and foil-eco-signoff-4); +3.6 and +1.1 ps on the clean clone's ECO bank (flat-clean-3); -1.2 ps on the earlier bank-eco-fix-2 (flat-eco-2) |
+| slew | 320 ps | within at every pin, partition pins included | foil-signoff-4, flat-5 | within at every pin (bank-eco-signoff-7, foil-eco-signoff-4, flat-eco-3) |
+| IR drop | 1% a partition, 2% the top | bank 0.91%, tag 0.76%, top 1.68% VDD and 1.76% VSS | bank-signoff-3, tag-signoff-1, foil-signoff-4, foil-release-2 | bank 0.91% VDD (bank-eco-signoff-7); top 1.68% VDD and 1.76% VSS (foil-eco-signoff-4) |
+| power, workload at TT | | top 194.1 mW (bank 39.7 mW, tag 32.2 mW each in it) | foil-signoff-4, foil-release-2 | bank 39.81 mW on the next stepping's workload (bank-eco-signoff-7); top 194.4 mW (foil-eco-signoff-4) |
+| drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-7, foil-eco-signoff-4) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
@@ -123,14 +110,20 @@ hand-off) are estimates.
 - `signoff run --release` on every level of the base revision: SIGNOFF PASS at foil_bank
   (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2), with the figures of
   their signed-off runs (runs/release.rst).
-- The ECO bank's whole sign-off run on bank-eco-fix-2, the stage's result until bank-eco-fix-8, with `--record`
-  (bank-eco-signoff-6): every check passes but equiv, open on its `tool:` row; its figures are
+- The ECO bank's whole sign-off run on bank-eco-fix-8, the stage's result, with `--record`
+  (bank-eco-signoff-7): every check passes but equiv, open on its `tool:` row; its figures are
   in runs/signoff.csv.
-- The ECO top's whole sign-off run on that bank, with `--record` (foil-eco-signoff-3): every
+- The ECO top's whole sign-off run on that bank, with `--record` (foil-eco-signoff-4): every
   check passes but levels, open on the ECO bank's row; its figures are in runs/signoff.csv.
+- Flat timing of the ECO revision on those whole runs (flat-eco-3): setup +3.7 ps at SS, hold
+  +1.1 ps at FF, no slew or load over its limit.
+- The ECO's cells added and moved, counted from the databases within their limits: 142 and 153
+  (bank-eco-fix-8), 143 and 152 on the clean clone's own ECO bank; scan shift simulation
+  through the ECO bank's chains.
 - Hand-off views of both revisions (`make handoff-base`, `make handoff-eco`: handoff-base-3 and
-  handoff-eco-2, from bank-eco-fix-2), with the top's timing models written without the input
-  driving cell (handoff-drive-1: it had added 7.6 ps to each clock-to-output arc).
+  handoff-eco-3, from bank-eco-fix-8), with the top's timing models written one corner a session
+  and without the input driving cell (handoff-drive-1: it had added 7.6 ps to each
+  clock-to-output arc).
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
@@ -150,33 +143,24 @@ hand-off) are estimates.
   guides, and swaps threshold voltages on the routed database (bank-eco-17: -19.9 ps setup,
   -0.3 ps hold). `make bank-eco-fix` repairs on the extracted parasitics, gives every net that
   the ECO left alone the base layout's wire, the clock nets' as FIXED wiring, puts obstructions
-  beside the clock tree's kept trunks, and routes the other nets again (bank-eco-fix-8: +9.5 ps
-  and +3.5 ps in the flow, 142 cells added and 153 moved). The whole runs below were made on
-  bank-eco-fix-2 (+12.9 ps and +3.8 ps at sign-off) and are to be made again on
-  bank-eco-fix-8. Open on it:
-  - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-6): sign-off's equivalence leaves parity_q
-    undecided at its conflict limit, in five runs (a `tool:` row; `make eco-count` finds its
-    gates the base layout's, and the patch changes none of its RTL).
-  - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-3), which reads the ECO bank's
+  beside the clock tree's kept trunks, and routes the other nets again (bank-eco-fix-8). Open
+  on it:
+  - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-7, and clean-signoff-3-bank-eco on the
+    clean clone's own ECO bank): sign-off's equivalence leaves parity_q undecided at its
+    conflict limit, in seven runs (a `tool:` row; `make eco-count` finds its gates the base
+    layout's, and the patch changes none of its RTL).
+  - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-4), which reads the ECO bank's
     OPEN.
-  - Flat timing on the ECO revision on whole runs: -1.2 ps at SS on `eng2_grant_ready` into the
-    tag's read pointer (flat-eco-2, on bank-eco-fix-2), the base's +2.7 ps path, whose cells are
-    in the frozen top and tag. Its input delay starts at the late arrival of the register nearest
-    the design's mean clock arrival. flat-ref-1 split the miss: new ECO nets beside the kept
-    clock trunk moved the design's mean late arrival 1.3 to 1.5 ps, and the register taken as
-    reference lay 2.5 to 3.1 ps further above the mean than the base's. Four fixes missed
-    (bank-eco-fix-2, -3, -4 and -7); the fifth, bank-eco-fix-8, keeps newly routed nets off the
-    trunks' next four tracks and passes on sign-off's extraction of the bank with +3.7 ps
-    (flat-fix-8). The pending row stays until the ECO bank's and top's whole runs on
-    bank-eco-fix-8 and flat timing on them have been made.
   - `make bank-eco` is not bit-reproducible: in a fresh clone (eco-rebuild-1) it matched
-    bank-eco-17 through global routing, then detailed routing took another course and ended at
-    -11.2 ps and -0.7 ps. A clean-checkout `make signoff` of both revisions (clean-signoff-3)
-    has rebuilt the base revision to GDS with the main build's DEF and netlists; its ECO builds
-    and all its sign-off runs are still to come, so the ECO revision has not been shown to
-    close from a clean checkout.
-  - The `--release` runs of foil_bank_eco and foil_eco were not run: their open rows fail them
-    under the release bars.
+    bank-eco-17 through global routing, then detailed routing took another course, and the
+    clean clone's ECO stage ended at -14.4 ps before its fix against -19.9 ps in the main
+    build. After the fix both sign off alike (+19.4 ps setup in both; flat +3.7 and +3.6 ps).
+  - The clean clone's `make signoff` of both revisions in one run (clean-signoff-3) has not been
+    made: its builds of both revisions stand and its ECO bank's own run is done; the whole
+    chain of sign-off runs and own checks takes about five hours on a quiet machine.
+  - `signoff run --release` on foil_bank_eco and foil_eco: both were started at 10:22 on
+    2026-12-27 (into their own folders) and had not ended at this commit. Under the release bars
+    an open row fails, so the bank's parity_q row and the top's levels row fail them.
   - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
     placement works on estimates; the stage's one HB4xp67 delay cell comes from a repair that
     ran without the flow's list of barred cells (a kit cell; sign-off's checks pass with it).
@@ -189,13 +173,13 @@ hand-off) are estimates.
   (mutants-bank-eco-1); survivor 7 is the clock-gate case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds two `tool:` rows, the ECO top's levels row and the ECO's flat timing row. The netlist that sign-off
-  writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a negative start index
-  as 0); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
+- signoff/pending holds two `tool:` rows and the ECO top's levels row. The netlist that sign-off
+  writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a
+  negative start index as 0; the same selects in bank-eco-signoff-7's); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
   mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
-- Release 1.0 has not been declared: no clean-checkout `make signoff` of both revisions has
-  finished. The ECO revision's levels are open on the parity_q `tool:` row, and its flat timing
-  passes on bank-eco-fix-8 only on sign-off's extraction of the bank so far; both stay listed.
+- Release 1.0 has not been declared: the clean-checkout `make signoff` of both revisions has not
+  run in one piece, and the ECO revision's levels are open on the parity_q `tool:` row, which
+  stays listed.
 
 ## Building and testing
 
