@@ -68,3 +68,39 @@ With it, every level of the base revision passes ``signoff run --release``.
 
 The pending row ``mutant_netlist`` names a fault of the netlist that sign-off writes for the
 bank's mutant runs; no item of the base bank fails on it, so the release bars pass.
+
+ECO revision
+------------
+
+Both ECO configurations were started with ``--release`` on 2026-12-27 at 10:22, at ``616cf84``,
+into folders of their own (``--out``), on bank-eco-fix-8 and on the ECO top with its views and
+GDS, after bank-eco-signoff-7 had ended and beside foil-eco-signoff-4 and the clean clone's bank
+run. Neither ended: both waited over an hour on single-threaded compiles of the bench (the
+Verilator model's 13.8 MB function, one compile in each run at a time), and both were stopped at
+12:35 so that the session could land. Neither gave a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - state at 12:35
+   * - bank-eco-release-1
+     - ``signoff run signoff/foil_bank_eco.toml --release -j 4 --out
+       build/signoff/foil_bank_eco-release``
+     - stopped after 2 h 13 min; 18 checks had printed PASS (placement, size, design, structure,
+       frozen, parasitics, electrical, slack, corners, lvs, crossings, routing, exceptions,
+       clocks, constrained, sdc, grid, lock). equiv had ended but not printed: its points.txt
+       lists parity_q undecided, which fails under the release bars; bench, coverage, gatesim,
+       mutants, drc, power, ir and rtl had not ended
+   * - foil-eco-release-1
+     - ``signoff run signoff/foil_eco.toml --release -j 4 -D build=build --out
+       build/signoff/foil_eco-release``
+     - stopped after 2 h 13 min; 14 checks had printed PASS (lock, placement, size, structure,
+       design, frozen, crossings, grid, equiv, lvs, electrical, parasitics, slack, corners);
+       levels reads the ECO bank's OPEN run (bank-eco-signoff-7), and an open item fails under
+       the release bars
+
+Under the release bars an open item fails, so on this design the ECO bank's release run fails
+on the parity_q ``tool:`` row, and the ECO top's on levels, which reads that row. Both are to be
+run again, whole, on a machine with the cores for them.

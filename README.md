@@ -27,7 +27,7 @@ one `tool:` row:
 - ECO bank, bank-eco-signoff-7 (with `--record`): SIGNOFF OPEN. Every check passes (bench,
   coverage, mutants, gatesim, drc, lvs, IR, frozen, slack +19.4 ps setup at SS and +3.5 ps hold
   at FF) but equiv, which leaves parity_q undecided at sign-off's conflict limit (a `tool:` row,
-  tried seven times).
+  undecided in eight runs).
 - ECO top, foil-eco-signoff-4 (with `--record`, after the bank's run had ended): SIGNOFF OPEN on
   levels alone, which reads the ECO bank's OPEN; every other check passes (setup +31.8 ps, hold
   +1.1 ps, 194.4 mW, IR 1.68% and 1.76%).
@@ -44,7 +44,8 @@ one `tool:` row:
   SIGNOFF OPEN on the same parity_q row alone with +19.4 ps and +5.5 ps
   (clean-signoff-3-bank-eco), and flat timing on it passes with +3.6 ps and +1.1 ps
   (flat-clean-3). The clone's `make signoff` of both revisions in one run has not been made.
-- `signoff run --release` on foil_bank_eco and foil_eco: see What is open.
+- `signoff run --release` on foil_bank_eco and foil_eco: started, stopped with no verdict (What
+  is open).
 
 **Release 1.0 is not declared** (What is open). The base figures come from commit `5bb5413`
 (foil-signoff-4, flat-5), `3819009` (bank-signoff-3) and `cfa3c05` (tag-signoff-3); the
@@ -52,7 +53,7 @@ clean-checkout run clean-signoff-2 at `379eec4` gave each of them again, tag-sig
 `505fc26` the tag's, the partitions' release runs at `a361c81`, foil-release-2 at `8e91724` and
 the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures come from
 `616cf84` (bank-eco-signoff-7, foil-eco-signoff-4, clean-signoff-3-fix and
-clean-signoff-3-bank-eco), `4788b89` (flat-eco-3, flat-clean-3, handoff-eco-3), `d4b67ae`
+clean-signoff-3-bank-eco), `4788b89` (flat-eco-3, flat-clean-3, handoff-eco-3, scan-bank-eco-2), `d4b67ae`
 (bank-eco-fix-8, clock-arrivals-8, flat-fix-8) and `672378d` (bench-steppings-1); the runs on
 the earlier ECO fixes (bank-eco-fix-1 to -7, bank-eco-signoff-2 to -6, foil-eco-signoff-1 to -3,
 flat-eco-1 and -2, handoff-eco-1 and -2) are in runs/runs.csv and runs/bank_eco.rst. runs/runs.csv
@@ -147,7 +148,7 @@ hand-off) are estimates.
   on it:
   - foil_bank_eco is SIGNOFF OPEN (bank-eco-signoff-7, and clean-signoff-3-bank-eco on the
     clean clone's own ECO bank): sign-off's equivalence leaves parity_q undecided at its
-    conflict limit, in seven runs (a `tool:` row; `make eco-count` finds its gates the base
+    conflict limit, in eight runs (a `tool:` row; `make eco-count` finds its gates the base
     layout's, and the patch changes none of its RTL).
   - foil_eco is SIGNOFF OPEN on levels alone (foil-eco-signoff-4), which reads the ECO bank's
     OPEN.
@@ -159,8 +160,11 @@ hand-off) are estimates.
     made: its builds of both revisions stand and its ECO bank's own run is done; the whole
     chain of sign-off runs and own checks takes about five hours on a quiet machine.
   - `signoff run --release` on foil_bank_eco and foil_eco: both were started at 10:22 on
-    2026-12-27 (into their own folders) and had not ended at this commit. Under the release bars
-    an open row fails, so the bank's parity_q row and the top's levels row fail them.
+    2026-12-27 (into their own folders) and stopped at 12:35 with no verdict, after over an hour
+    on single-threaded bench compiles (bank-eco-release-1, foil-eco-release-1; runs/release.rst).
+    Every check that had printed passed; the bank's equiv had ended with parity_q undecided.
+    Under the release bars an open row fails, so the bank's parity_q row and the top's levels
+    row fail them.
   - The placement estimate of the ECO stage replaces every net's parasitics, so its repair at
     placement works on estimates; the stage's one HB4xp67 delay cell comes from a repair that
     ran without the flow's list of barred cells (a kit cell; sign-off's checks pass with it).
