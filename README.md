@@ -157,7 +157,8 @@ hand-off) are estimates.
     clean clone's ECO stage ended at -14.4 ps before its fix against -19.9 ps in the main
     build. After the fix both sign off alike (+19.4 ps setup in both; flat +3.7 and +3.6 ps).
   - The clean clone's `make signoff` of both revisions in one run (clean-signoff-3) has not been
-    made: its builds of both revisions stand and its ECO bank's own run is done; the whole
+    made: its builds of both revisions stand and its ECO bank was signed off by hand, outside
+    make signoff (clean-signoff-3-bank-eco); the whole
     chain of sign-off runs and own checks takes about five hours on a quiet machine.
   - `signoff run --release` on foil_bank_eco and foil_eco: both were started at 10:22 on
     2026-12-27 (into their own folders) and stopped at 12:35 with no verdict, after over an hour
@@ -179,8 +180,9 @@ hand-off) are estimates.
   counter only after 2^21 events (doc/test_plan.rst).
 - signoff/pending holds two `tool:` rows and the ECO top's levels row. The netlist that sign-off
   writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a
-  negative start index as 0; the same selects in bank-eco-signoff-7's); nothing fails on it, since the bench's engine choices allow for it, and the RTL and the
-  mapped netlist are not affected. The ECO bank's parity_q is undecided in equivalence (above).
+  negative start index as 0; the same selects stand in bank-eco-signoff-7's); nothing fails on
+  it, since the bench's engine choices allow for it, and the RTL and the mapped netlist are not
+  affected. The ECO bank's parity_q is undecided in equivalence (above).
 - Release 1.0 has not been declared: the clean-checkout `make signoff` of both revisions has not
   run in one piece, and the ECO revision's levels are open on the parity_q `tool:` row, which
   stays listed.
