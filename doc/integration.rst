@@ -30,8 +30,11 @@ Clocks
 The two clocks are synchronous. The block's constraints create both on their ports with aligned
 waveforms and time the paths between them as ordinary synchronous paths. The core must therefore
 deliver both clocks to the block's pins with their rising edges aligned, and balance its own trees
-to the insertion delays given in the block's Liberty model. Both clocks must run whenever a reset
-is asserted or released. In scan shift both run at 100 MHz.
+to the insertion delays given in the block's Liberty model. The rising edges of both clocks must
+reach the pins within 10 ps of each other at every corner, which the 10 ps hold uncertainty of the
+paths between them covers (their setup uncertainty is 30 ps into ``clk_core`` and 60 ps into
+``clk_axi``). Both clocks must run whenever a reset is asserted or released. In scan shift both
+run at 100 MHz.
 
 Resets
 ------

@@ -41,7 +41,8 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Both clocks must run whenever a reset is asserted or released.
+Both clocks must run whenever a reset is asserted or released. Both clocks may stop together,
+keeping their alignment, while no reset is asserted or released.
 
 Rasterizer ports
 ----------------
@@ -92,9 +93,10 @@ The rasterizer must keep these rules:
 - Once ``valid`` is high, ``data`` is held until the transfer.
 
 A fragment with an empty cover (0000) is accepted, granted in its turn (in the next stepping on
-arrival when a lock entry and a credit for its engine are free, see Steppings) and must be unlocked like any other. A port whose seq goes backwards is
-counted (``ERR.SEQ0`` or ``ERR.SEQ1`` and ``SEQ_ERRORS``), and the fragment is kept and
-processed.
+arrival when a lock entry and a credit for its engine are free, see Steppings) and must be
+unlocked like any other. A port whose seq goes backwards from the previous fragment on that port
+(the first after a core reset is not checked) is counted (``ERR.SEQ0`` or ``ERR.SEQ1`` and
+``SEQ_ERRORS``), and the fragment is kept and processed.
 
 Acceptance order. The fragments accepted on one edge are ordered port 0 first, except where both
 name the same quad and port 1's seq is older than port 0's, which puts port 1 first. Fragments
@@ -104,8 +106,9 @@ enforces for each pixel.
 ``rastN_ready`` is low while ``CTRL.INTAKE_EN`` is 0, while ``CTRL.DRAIN`` is 1, while the core
 domain is in reset and for 8 ``clk_core`` cycles after its synchronized reset ends, and while any
 lane of a bank has fewer than two free intake entries in the top's count. Intake is otherwise not
-throttled: with non-overlapping fragments spread uniformly over the tile, engines always ready and
-each unlock 48 cycles after its grant, both ports accept a fragment every cycle.
+throttled: with non-overlapping fragments spread uniformly over the tile, with any covers, empty
+ones included, engines always ready and each unlock 48 cycles after its grant, both ports accept
+a fragment every cycle.
 
 Engine ports
 ------------
@@ -152,18 +155,26 @@ indexes the bank's lock table and gen counts that entry's reuse.
   ``STALE_UNLOCKS``). This holds for a repeat in the very next cycle too. gen has 3 bits, so a
   repeat is recognised as long as its slot has been reused fewer than eight times since the first
   unlock; an engine that keeps to the rules never sends one.
-- ``engN_unlock_ready`` can be low for a few cycles while another engine's unlock to the same
-  bank is taken. It never waits for a grant port.
-- ``rst_core_n`` also resets the engines' grant state. No handle granted before a core reset may
-  be unlocked after it. Grants and unlocks in flight at a core reset are dropped.
+- ``engN_unlock_ready`` can be low for up to three cycles in a row while other engines' unlocks
+  to the same bank are taken. It never waits for a grant port.
+- ``rst_core_n`` also resets the engines' grant state. No handle granted before or during a core
+  reset may be unlocked after it. Grants and unlocks in flight at a core reset are dropped.
 - ``engN_grant_valid`` and ``engN_unlock_ready`` are low while the core domain is in reset.
 
 Latency. Counting the ``clk_core`` edge at which an unlock transfer completes as edge 1, the grant
-of the next fragment waiting on that pixel is presented at its engine port (``grant_valid`` high)
-after edge 10 at the earliest and after edge 11 at the latest, where that fragment is the first
-waiting fragment of its quad when the unlock takes effect and nothing else competes for the same
-bank: no unlock of another engine to that bank in the same cycles, a free lock entry, a
-grant credit for the engine and its grant port ready.
+of the next fragment waiting on that pixel must be presented at its engine port (``grant_valid``
+high) after edge 11 at the latest, where nothing else competes for the same bank: no unlock of
+another engine to that bank in the same cycles, no grant of another bank to the same engine at the
+same time (each can add one edge), a free lock entry, a grant credit for the engine and its grant
+port ready.
+
+The design presents that grant after edge 10 at the earliest and after edge 11 at the latest
+where the fragment is the first waiting fragment of its quad when the unlock takes effect. It
+misses the bound for a fragment behind a waiting fragment of its quad that is blocked on another
+pixel. Only the head of a quad's wait list is examined, so such a fragment waits for the head's
+blocker to be unlocked, with no bound. For example, L on pixel 0 and A on pixel 1 of one quad are
+granted, then W on pixel 0 and B on pixel 1 wait in that order. After A's unlock, B is granted
+only once L has been unlocked and W granted.
 
 A fragment is granted on arrival when, as its bank enters it, no earlier fragment waits or is
 locked on any of its covered pixels and, in the first stepping only, no earlier fragment of its
@@ -307,6 +318,7 @@ AXI4-Lite on ``clk_axi``, 32-bit data, 12-bit byte address (``s_axi_awaddr``, ``
 
 Register notes:
 
+- Bits not listed read 0 and ignore writes.
 - CTRL, DBG_SEL and DBG_DATA1 are in the AXI domain. STATUS, ERR and the counters at 0x020 to
   0x02C are in the core domain and read directly. ENG_GRANTS, ENG_UNLOCKS and DBG_DATA0 are read
   from the core side by a request and a response.
@@ -316,18 +328,19 @@ Register notes:
 - STATUS.IDLE is 1 when no fragment is held anywhere in the core domain: none in the port or
   channel registers, intake FIFOs, wait queues or lock tables, and no grant waiting in a bank or a
   grant queue. STATUS.CORE_RESET is 1 while the core domain is in reset. STATUS.DRAINED is
-  CTRL.DRAIN and STATUS.IDLE. During a core reset, IDLE and DRAINED read 0.
-- INTAKE_EN = 0 or DRAIN = 1 stops intake at a fragment boundary. Fragments already accepted are
-  granted and unlocked as usual.
+  CTRL.DRAIN and STATUS.IDLE. IDLE and DRAINED fall one ``clk_core`` cycle after CORE_RESET rises,
+  and IDLE rises three cycles after CORE_RESET falls.
+- INTAKE_EN = 0 or DRAIN = 1 stops intake at a fragment boundary. Intake stops before the write's
+  B transfer. Fragments already accepted are granted and unlocked as usual.
 - CONFLICTS counts an accepted fragment once when, as it is entered in its bank, the pending count
   of at least one of its covered pixels is not zero.
 - PARITY is set when a count word is read with a parity error. The word is used as read.
 - DBG_SEL.kind = 0 reads a count word: index[5] is the lane and index[4:0] the word address
   {qy[2:0], qx[2:1]} of bank DBG_SEL.bank. kind = 1 reads lock entry index[6:0] of that bank. An
-  index outside the table reads 0.
+  index outside the table (kind 0 with index[7:6] not 0, kind 1 at or above N_LOCK) reads 0.
 - A DBG_DATA0 read is answered after the word has been read on the core side, within 128
   ``clk_axi`` cycles of the AR transfer at any traffic. DBG_DATA1 holds the upper bits until the
-  next DBG_DATA0 read.
+  next DBG_DATA0 read. A DBG_DATA0 read answered SLVERR leaves DBG_DATA1 as it was.
 
 .. list-table:: Count word (debug kind 0)
    :header-rows: 1
@@ -348,7 +361,8 @@ Register notes:
      - 0
 
 A word that has not been written since the last core reset reads as zero. Head and tail have a
-meaning only while the list is not empty; an emptied list shows head 0.
+meaning only while the list is not empty. An emptied list shows head 0, except after an arrival
+granted in its own operation, which leaves its entry as head and tail.
 
 .. list-table:: Lock entry (debug kind 1)
    :header-rows: 1
@@ -397,10 +411,16 @@ Resets
        INTAKE_EN = 1. A debug or tag-counter read outstanding on the core side completes there and
        its answer is discarded. No core-side read is started by the reset itself.
 
-Both resets can be asserted in any order and overlap in any way. After ``rst_core_n`` rises, the
-rasterizer ports stay not ready for at least 8 ``clk_core`` cycles, and an unlock may be presented
-in the first cycle after the reset ends (there is none to present, since the engines reset too).
-After ``rst_axi_n`` rises, an AXI transfer can start in the first ``clk_axi`` cycle.
+Both resets can be asserted in any order and overlap in any way. Both are synchronized inside the
+block. Counting the first ``clk_core`` edge after ``rst_core_n`` falls as edge 1, ``rastN_ready``
+is low from edge 4, ``engN_unlock_ready`` from edge 5 and ``engN_grant_valid`` from edge 6.
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from the fourth
+``clk_axi`` edge after ``rst_axi_n`` falls. Transfers before these edges are in flight and dropped.
+
+After ``rst_core_n`` rises, the rasterizer ports stay not ready for at least 8 ``clk_core``
+cycles, and an unlock may be presented in the first cycle after the reset ends (there is none to
+present, since the engines reset too). A fragment held valid through a core reset is accepted
+after it. After ``rst_axi_n`` rises, an AXI transfer can start in the first ``clk_axi`` cycle.
 
 Requests that meet
 ------------------

@@ -253,7 +253,8 @@ Tag partition
   state at the previous edge, with a word in flight from the SRAM counted as held, so that
   ``grant_ready`` reaches no macro pin in its own cycle. The SRAM is read ahead when the engine was
   ready in the previous cycle; a word that then finds the stage full is dropped and read again.
-  A backlog drains at one grant per cycle.
+  A backlog drains at one grant per cycle, less one cycle after the engine's ready returns and up
+  to one for each grant written to the SRAM while it drains.
 - Unlock ports: each engine's unlock port holds two entries, and the unlock crossbar takes either
   of them, so an unlock for an idle bank never waits behind the same engine's unlock for a busy
   one.
@@ -372,8 +373,8 @@ entries, ready falls only after a run of same-lane pairs while the lane is busy 
 bench prints the FIFO high-water mark.
 
 The rated workload is a stream of non-overlapping fragments on both ports in every cycle, with
-quads drawn uniformly over the tile, engines always ready and each unlock presented 48 cycles
-after its grant. Non-overlapping means that no fragment covers a pixel of a fragment accepted
+quads drawn uniformly over the tile, with any covers, empty ones included, engines always ready
+and each unlock presented 48 cycles after its grant. Non-overlapping means that no fragment covers a pixel of a fragment accepted
 before it and not yet unlocked. The bench runs it as ``+test=workload`` and prints
 ``FIGURE quads_per_cycle X``, the quads accepted on both ports divided by the cycles of the
 window from the 1,000th to the 21,000th cycle. The goal is 2.0, so a single stall cycle in the
