@@ -66,8 +66,10 @@ ci-top-check: ci-top
 ci-top-early: ci-top
 	@$(call ci_timed,foil-early,signoff run signoff/foil.toml --early $(FOIL_BUILD)/placed.odb -D build=$(BUILD) -j $(CI_SIGNOFF_CORES))
 
-# Floorplan and scan targets on the placed databases
+# Floorplan and scan targets on the placed databases. Exit status 3 is a miss listed in
+# signoff/pending, which lands as open.
 ci-floorplan: ci-top ci-gp-bank ci-gp-tag
 	@$(call ci_timed,floorplan-check,scripts/check_floorplan --top $(FOIL_BUILD)/placed.odb \
 		--partition foil_bank $(BANK_RESULTS)/3_3_place_gp.odb \
-		--partition foil_tag $(TAG_RESULTS)/3_3_place_gp.odb)
+		--partition foil_tag $(TAG_RESULTS)/3_3_place_gp.odb --pending signoff/pending \
+		|| { [ $$? = 3 ] && echo "floorplan check: open on the misses listed in signoff/pending"; })

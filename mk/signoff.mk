@@ -96,14 +96,14 @@ signoff-targets: signoff-build-top
 	$(call signoff_step,check_targets,scripts/check_targets \
 		--level foil_bank $(SIGNOFF_BANK_FINAL)/6_final.odb --start foil_bank $(SIGNOFF_BANK) \
 		--level foil_tag $(SIGNOFF_TAG)/6_final.odb \
-		--level foil $(SIGNOFF_TOP)/6_final.odb --out $(BUILD)/checks/targets)
+		--level foil $(SIGNOFF_TOP)/6_final.odb --out $(BUILD)/checks/targets --pending $(SIGNOFF_PENDING))
 
 # The keep-out, channels and pins on the placed top, utilization where the partitions' placement
 # starts. Routed wires in the keep-out are check_targets' part, on the final top.
 signoff-floorplan: signoff-build-top
 	$(call signoff_step,check_floorplan,scripts/check_floorplan --top $(FOIL_BUILD)/placed.odb \
 		--partition foil_bank $(SIGNOFF_BANK)/3_3_place_gp.odb \
-		--partition foil_tag $(SIGNOFF_TAG)/3_3_place_gp.odb)
+		--partition foil_tag $(SIGNOFF_TAG)/3_3_place_gp.odb --pending $(SIGNOFF_PENDING))
 
 # ECO REVISION
 # The ECO starts from the base revision's final bank, so its steps follow the base's.
@@ -142,7 +142,9 @@ signoff-steps: signoff-run-bank signoff-run-tag signoff-run-top signoff-fourstat
 
 # SUMMARY
 # A failed own check that stands in signoff/pending under its step's name, or its script's, is
-# open rather than failed, as the command treats its own pending rows. A build never is.
+# open rather than failed, as the command treats its own pending rows. A build never is. The
+# target and floorplan checks read the pending rows item by item, and exit with 3 when every item
+# that failed is listed there.
 .PHONY: signoff-summary
 signoff-summary:
 	@failed=0; open=0; \
@@ -156,9 +158,11 @@ signoff-summary:
 		status=$$(cat $$file.status 2>/dev/null || echo missing); \
 		last=$$(grep -v '^\s*$$' $$file.log 2>/dev/null | tail -1 | cut -c1-70); \
 		[ "$$status" = missing ] && last="not run"; \
-		if [ "$$status" != 0 ]; then \
+		if [ "$$status" = 3 ] && [[ $$step == check_targets || $$step == check_floorplan ]]; then \
+			result=OPEN; \
+		elif [ "$$status" != 0 ]; then \
 			result=FAIL; \
-			if [[ $$step != build/* ]] && [ -f $(SIGNOFF_PENDING) ] && \
+			if [[ $$step != build/* && $$step != check_targets && $$step != check_floorplan ]] && [ -f $(SIGNOFF_PENDING) ] && \
 				awk -v a="$$step" -v b="$${step%%/*}" '$$1 == a || $$1 == b { found = 1 } END { exit !found }' $(SIGNOFF_PENDING); then \
 				result=OPEN; \
 			fi; \

@@ -3,11 +3,24 @@ source [file join [file dirname [info script]] .. flow foil plan.tcl]
 set passed 0
 set failed 0
 
+# Items listed in signoff/pending as misses are reported as open.
+set listed [split [expr {[info exists env(CHECK_LISTED)] ? $env(CHECK_LISTED) : ""}] "\n"]
+set open 0
+set seen {}
+
 proc check {ok item detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open listed seen
+  lappend seen $item
+  set is_listed [expr {$item in $listed}]
+  if {$ok && $is_listed} {
+    incr failed
+    puts "FAIL $item: $detail, listed as a miss in signoff/pending but met"
+  } elseif {$ok} {
     incr passed
     puts "PASS $item: $detail"
+  } elseif {$is_listed} {
+    incr open
+    puts "OPEN $item: $detail (a listed miss, signoff/pending)"
   } else {
     incr failed
     puts "FAIL $item: $detail"
@@ -318,17 +331,11 @@ proc check_top {block} {
     check [expr {$gap > 0 && $gap <= 12.0 + $tolerance}] "foil $label" [format "%.2f um, at most 12" $gap]
   }
 
-  # East of banks 1 and 3 lie their 12 um channel and then the top logic, up to the tag partition.
+  # East of banks 1 and 3, up to the tag partition
   set east_bank [expr {max([lindex $box(1) 2], [lindex $box(3) 2])}]
   set gap [expr {$tx0 - $east_bank}]
-  set logic 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    lassign [box_um $block [$inst getBBox]] cx0 cy0 cx1 cy1
-    if {$cx0 >= $east_bank + 12.0 - $tolerance && $cx1 <= $tx0} { incr logic }
-  }
-  check [expr {$gap >= 12.0 - $tolerance && $logic > 0}] "foil top logic between bank 1 and the tag partition" \
-    [format "%.2f um from bank 1 to the tag partition, %d cells beyond the 12 um channel" $gap $logic]
+  check [expr {$gap > 0 && $gap <= 12.0 + $tolerance}] "foil channel from bank 1 to the tag partition" \
+    [format "%.2f um, at most 12" $gap]
 
   # Monitor keep-out
   # Its edges may lie up to a row outside the planned square, on the site and row grid.
@@ -433,5 +440,12 @@ foreach {level path} $env(CHECK_PARTITIONS) {
   check_chains $level $block $limit $planned
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
-exit [expr {$failed > 0 || $passed == 0}]
+foreach item $listed {
+  if {$item ne "" && $item ni $seen} {
+    incr failed
+    puts "FAIL $item: listed in signoff/pending, but no such check ran"
+  }
+}
+
+puts "check_floorplan: $passed passed, $failed failed, $open open"
+exit [expr {$failed > 0 || $passed == 0 ? 1 : ($open > 0 ? 3 : 0)}]

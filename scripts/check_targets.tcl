@@ -2,11 +2,22 @@ set level $env(CHECK_LEVEL)
 set passed 0
 set failed 0
 
+# Items listed in signoff/pending as misses are reported as open.
+set listed [split [expr {[info exists env(CHECK_LISTED)] ? $env(CHECK_LISTED) : ""}] "\n"]
+set open 0
+
 proc check {ok item detail} {
-  global passed failed level
-  if {$ok} {
+  global passed failed open listed level
+  set is_listed [expr {$item in $listed}]
+  if {$ok && $is_listed} {
+    incr failed
+    puts "FAIL $level $item: $detail, listed as a miss in signoff/pending but met"
+  } elseif {$ok} {
     incr passed
     puts "PASS $level $item: $detail"
+  } elseif {$is_listed} {
+    incr open
+    puts "OPEN $level $item: $detail (a listed miss, signoff/pending)"
   } else {
     incr failed
     puts "FAIL $level $item: $detail"
@@ -32,9 +43,9 @@ proc physical_only {master} {
 }
 
 proc finish {} {
-  global passed failed level
-  puts "check_targets $level: $passed passed, $failed failed"
-  exit [expr {$failed > 0 || $passed == 0}]
+  global passed failed open level
+  puts "check_targets $level: $passed passed, $failed failed, $open open"
+  exit [expr {$failed > 0 || $passed == 0 ? 1 : ($open > 0 ? 3 : 0)}]
 }
 
 foreach name {CHECK_ODB CHECK_SDC CHECK_CHAINS} {
@@ -134,18 +145,14 @@ if {$header ne "chain\tposition\tinstance" || $unparsed || ![dict size $lengths]
 
 # PLAIN CHANNELS
 # Neighbouring partitions that face each other with nothing between them. The gap that holds
-# W/3 is the spine, a column of top logic and the keep-out. A gap that reaches the tag
-# partition opens onto the east column, whose top logic lies between the banks' channel and
-# the tag partition, so it is reported too. Every other gap is a plain channel.
+# W/3 is the spine, a column of top logic and the keep-out. Every other gap is a plain channel.
 if {$level eq "foil"} {
   lassign [box_um $block [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
   set third [expr {$die_x0 + ($die_x1 - $die_x0) / 3.0}]
   set boxes {}
-  set masters {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       dict set boxes [$inst getName] [box_um $block [$inst getBBox]]
-      dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
   set channels 0
@@ -160,11 +167,9 @@ if {$level eq "foil"} {
       if {$overlap_y > 0 && $overlap_x <= 0} {
         set gap [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
         set spine [expr {[lindex $gap 0] <= $third && $third <= [lindex $gap 2]}]
-        set east [expr {[dict get $masters $a] eq "foil_tag" || [dict get $masters $b] eq "foil_tag"}]
       } elseif {$overlap_x > 0 && $overlap_y <= 0} {
         set gap [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
         set spine 0
-        set east 0
       } else {
         continue
       }
@@ -177,15 +182,13 @@ if {$level eq "foil"} {
       }
       if {$blocked} continue
       set width [expr {$overlap_x > 0 ? $gy1 - $gy0 : $gx1 - $gx0}]
-      set label [format "%s to %s, %.2f to %.2f um %s" $a $b \
+      set span [format "%.2f to %.2f um %s" \
         [expr {$overlap_x > 0 ? $gy0 : $gx0}] [expr {$overlap_x > 0 ? $gy1 : $gx1}] [expr {$overlap_x > 0 ? "in y" : "in x"}]]
       if {$spine} {
-        report "spine" [format "%s: %.2f um wide" $label $width]
-      } elseif {$east} {
-        report "east column" [format "%s: %.2f um of channel and top logic" $label $width]
+        report "spine" [format "%s to %s, %s: %.2f um wide" $a $b $span $width]
       } else {
         incr channels
-        check [expr {$width <= 12.005}] "plain channel" [format "%s: %.2f um, at most 12" $label $width]
+        check [expr {$width <= 12.005}] "plain channel $a to $b" [format "%s, %.2f um, at most 12" $span $width]
       }
     }
   }
