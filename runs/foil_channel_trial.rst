@@ -60,3 +60,26 @@ a listed miss, with its figure, in signoff/pending (check_targets and check_floo
 The picture shows the placed top of the moved variant (tag partition beside bank 1). The views
 were those of global placement, so the slacks are for comparison only; the flat figure comes from
 the final layouts.
+
+Checks
+------
+
+``scripts/check_targets`` and ``scripts/check_floorplan`` now hold the gap to the tag partition
+to 12 um like every other plain channel, and read the misses that signoff/pending lists under
+their names. Each was run on the trial's placed databases (the target check's keep-out wire and
+SLVT items fail there by design, since a placed top has no wires and only the top was given)::
+
+    check_floorplan, committed floorplan, no list:
+      FAIL foil channel from bank 1 to the tag partition: 61.07 um, at most 12        exit 1
+    the same with the gap listed:
+      OPEN foil channel from bank 1 to the tag partition: 61.07 um, at most 12 (a listed miss, signoff/pending)
+      check_floorplan: 34 passed, 0 failed, 1 open                                    exit 3
+    a listed item that no check names:
+      FAIL foil channel that does not exist: listed in signoff/pending, but no such check ran
+    check_targets, committed floorplan, no list:
+      FAIL foil plain channel u_bank1 to u_tag: 215.93 to 277.01 um in x, 61.07 um, at most 12
+    the same with the gap listed:
+      OPEN foil plain channel u_bank1 to u_tag: ... 61.07 um, at most 12 (a listed miss, signoff/pending)
+    moved variant with the gap listed:
+      FAIL foil plain channel u_bank1 to u_tag: 215.93 to 227.90 um in x, 11.97 um, at most 12,
+           listed as a miss in signoff/pending but met
