@@ -190,8 +190,8 @@ next stepping grant a fragment "on arrival, without writing it to the wait queue
 pixels show no pending fragment and the lock table has room".
 
 No fault of the patch's logic was found. ECO-1 and ECO-2 are places where the patch departs from
-the requirement's text, ECO-3 is a fault of the interface note that the next stepping makes
-common, and ECO-4 and ECO-5 are wording. Each finding names a proposed directed run of the
+the requirement's text, ECO-3 is a miss of the unlock latency requirement that the next stepping
+makes common, and ECO-4 and ECO-5 are wording. Each finding names a proposed directed run of the
 top-level testbench on the next stepping (stepping 1), and each stays open until that run exists.
 
 .. list-table::
@@ -252,14 +252,13 @@ top-level testbench on the next stepping (stepping 1), and each stays open until
        the same when a fragment blocked on another pixel arrives between A and B, but there the
        blocking fragment is always later than A.
      - medium
-     - The latency rule (Kriens-FOIL interface, Engine ports) now requires that the fragment is the
-       first waiting fragment of its quad when the unlock takes effect, in both steppings, and the
-       bench's latency check is to apply only then. Waking a fragment behind the head would need a walk of the list and is outside
-       the ECO.
+     - None. Waking a fragment behind the head would need a walk of the list, a change of the
+       lane in both steppings. The interface note (Engine ports, Latency) gives the requirement's
+       bound and this case, which misses it, and the miss is listed with its figure.
      - ``+test=eco_latency_behind_head`` seed 17 on both steppings, with W before A and with W
-       between A and B. B still waits 300 cycles after A's unlock and goes after W. The bench
-       applies the 11-cycle limit only to the first waiting fragment of a quad.
-     - ``eco_latency_behind_head`` seed 17: PASS on both steppings
+       between A and B, requires B within 11 cycles of A's unlock.
+     - ``eco_latency_behind_head`` seed 17: FAIL on both steppings, a listed miss (B 313 edges
+       after A's unlock)
    * - ECO-4
      - A fragment with an empty cover arrives for engine 2, which has no credit, on word 2, whose
        list holds a waiting fragment. The specification (Steppings) says that such a fragment

@@ -114,6 +114,10 @@ register tells the two apart, so the plusarg must match the RTL that the bench w
 ``+stepping=0``, ``make tb-all-eco`` does the same on the patched copy with ``+stepping=1``, and
 ``make tb-steppings`` runs both. ``make check`` runs them in CI, in about four minutes with four
 threads. Sign-off's bench check runs only the first twelve, on the frozen RTL.
+``eco_latency_behind_head`` seed 17 fails on both steppings on a listed miss of the unlock
+latency (below). ``TB_LISTED_MISSES`` in mk/bench.mk names it, and the targets report it as a
+listed miss rather than fail on it. A listed run that passes fails them, so that the list stays
+true.
 
 The model is built with the stepping, and two of its rules depend on it:
 
@@ -131,9 +135,12 @@ The model is built with the stepping, and two of its rules depend on it:
   edges before its grant is presented and, while its lane has room, within 64 edges of its
   acceptance.
 
-Every other check is the same in both steppings. The unlock-to-grant limit of 11 cycles applies
-only to the first waiting fragment of a quad (Kriens-FOIL interface, Engine ports, Latency), which
-is the fragment the model samples, so ECO-3 needs no change to it.
+Every other check is the same in both steppings. After each unlock the model samples, for every
+pixel that it frees, the next fragment waiting on that pixel once it has no other blocker, and
+fails an uncontended sample above 11 cycles (Kriens-FOIL interface, Engine ports, Latency). It
+prints the samples of the first waiting fragment of a quad and those behind a waiting fragment
+of the quad apart. In the random runs every sample behind a waiting fragment falls under the
+model's contention rules, so only ``eco_latency_behind_head`` checks that case.
 
 One setup differs. The retry rotation case of ``tablefull`` lists empty-cover fragments behind
 locked quads, and the next stepping grants an empty cover on arrival past its list while a lock
@@ -198,16 +205,20 @@ stepping, and the check passed whatever order the retries took.
      - L on pixel a, W on a, A and B on pixel b, with W before A and with W between A and B, on a
        lane of every bank. With W before A, A is unlocked 100 cycles after B arrives, longer than
        an arrival takes to reach its lane
-     - W before A: A waits behind W and B behind A, and B is granted within 11 cycles of A's
-       unlock. W between: A 10 edges, B waits 300 cycles after A's unlock and goes after W
-     - A 10 edges in both orders, B waits 300 cycles after A's unlock and goes after W
+     - B is presented within 11 cycles of A's unlock in both orders (in the first stepping with W
+       before A, A waits behind W and B behind A)
+     - fails on both steppings, a listed miss: B is presented 313 edges after A's unlock, after L's
+       unlock at 300 cycles and W's grant, in 4 of 8 cases on the first stepping (W between A and
+       B) and 8 of 8 on the next
    * - ``eco_empty_cover`` seed 18 (ECO-4)
      - an empty cover past W with the lock table full, then as ``eco_no_credit`` with empty covers
      - the empty covers wait, also once entries or credits are freed, and go after W
      - with the table full or without a credit as in the first stepping, with both free 10 edges
 
 Results, from ``make tb-steppings`` on the frozen RTL and on the patch of commit ``8c51dfe``
-(3.7 minutes with four threads, builds included). Sign-off's bench check on the frozen RTL passes
+(3.7 minutes with four threads, builds included), and for ``eco_latency_behind_head`` from
+bench-steppings-2, the same targets on the bench that checks the unlock latency as the
+requirement words it. Sign-off's bench check on the frozen RTL passes
 its 16 items with these bench sources:
 
 .. list-table::
@@ -274,8 +285,8 @@ its 16 items with these bench sources:
      - PASS, 5,467
      - 6
    * - ``eco_latency_behind_head`` seed 17
-     - PASS, 3,995
-     - PASS, 4,151
+     - FAIL (listed miss), 4 of 8 cases late
+     - FAIL (listed miss), 8 of 8 cases late
      - 4
    * - ``eco_empty_cover`` seed 18
      - PASS, 2,605
@@ -558,6 +569,12 @@ still change the result.
 Not checked
 -----------
 
+- The random runs sample fragments behind a waiting fragment of their quad (about 50 a bank in
+  ``chains``), but the model's contention rules class every one as contended, so the unlock
+  latency of that case is checked by ``eco_latency_behind_head`` alone.
+- ``eco_latency_behind_head`` fails on both steppings, so among the broken variants'
+  runs (``eco_refused_head``, and the swapped steppings) it no longer tells a variant apart. Their
+  other runs still must fail.
 - The lane FIFO high-water mark and the count-store operations per fragment are not visible at
   the ports and are not measured.
 - The two long-counter mutants above stay survivors.

@@ -6,8 +6,8 @@ package foil_model_pkg;
   localparam int CONFLICT_MARGIN = 12;   // edges from an unlock to its count decrement, upper bound
   localparam int ENTRY_BOUND = 64;       // edges from acceptance to the count word, lane not backlogged
   localparam int QUAD_MARGIN = 3;
-  localparam int UNLOCK_BACKLOG = 8;
-  localparam int ARRIVAL_WINDOW = 30;    // edges before an unlock in which an arrival may still reach its bank     // edges another engine's unlock may stay ahead in the crossbar        // edges from a grant decision to the engine port, lower bound
+  localparam int UNLOCK_BACKLOG = 8;     // edges another engine's unlock may stay ahead in the crossbar
+  localparam int ARRIVAL_WINDOW = 30;    // edges before an unlock in which an arrival may still reach its bank
   localparam int UNLOCK_TO_OPERATION = 4; // edges from an unlock transfer to its lane operation, lower bound
   localparam int OPERATION_TO_GRANT = 5;  // edges from a lane operation to the grant it decides at the port, lower bound
 
@@ -81,6 +81,7 @@ package foil_model_pkg;
     int cand_u[MAX_FRAGS];
     int cand_engine[MAX_FRAGS];
     bit cand_contended[MAX_FRAGS];
+    int cand_head[MAX_FRAGS];            // head of its quad's list at the unlock, -1 when it is the head
     int cand_list[4][$];
     int last_unlock_be[4][4];            // last unlock edge per bank and engine
     int lat_worst[4];
@@ -88,6 +89,12 @@ package foil_model_pkg;
     int lat_samples[4];
     int lat_worst_any[4];
     int lat_limit;
+
+    // LATENCY BEHIND A QUAD HEAD
+    int behind_samples[4];
+    int behind_uncontended[4];
+    int behind_worst[4];
+    int behind_worst_any[4];
 
     function new(int stepping_of_design = 0);
       n_lock = 64;
@@ -101,6 +108,10 @@ package foil_model_pkg;
         lat_best[b] = 1 << 30;
         lat_samples[b] = 0;
         lat_worst_any[b] = 0;
+        behind_samples[b] = 0;
+        behind_uncontended[b] = 0;
+        behind_worst[b] = 0;
+        behind_worst_any[b] = 0;
       end
       reset_epoch(0);
     endfunction
@@ -277,15 +288,21 @@ package foil_model_pkg;
     endfunction
 
     // ELIGIBILITY
+    function bit pixels_clear(int id);
+      int quad;
+      quad = f_quad[id];
+      if (f_state[id] != ST_WAIT) return 0;
+      for (int p = 0; p < 4; p++)
+        if (f_cover[id][p] && pix_q[quad * 4 + p][0] != id) return 0;
+      return 1;
+    endfunction
+
     // A fragment may be granted when it heads its quad's list and every covered pixel's queue.
     function bit eligible(int id);
       int quad;
       quad = f_quad[id];
-      if (f_state[id] != ST_WAIT) return 0;
       if (quad_q[quad].size() == 0 || quad_q[quad][0] != id) return 0;
-      for (int p = 0; p < 4; p++)
-        if (f_cover[id][p] && pix_q[quad * 4 + p][0] != id) return 0;
-      return 1;
+      return pixels_clear(id);
     endfunction
 
     function int bank_eligible(int bank, int engine, int skip);
@@ -460,16 +477,27 @@ package foil_model_pkg;
             cand_list[bank].delete(i);
             break;
           end
-        if (latency > lat_worst_any[bank]) lat_worst_any[bank] = latency;
-        if (!cand_contended[id]) begin
-          lat_samples[bank]++;
-          if (latency > lat_worst[bank]) lat_worst[bank] = latency;
-          if (latency < lat_best[bank]) lat_best[bank] = latency;
-          if (latency > lat_limit) begin
-            error = $sformatf("bank %0d: unlock at edge %0d to grant of fragment %0d (tag 0x%03h) at edge %0d takes %0d cycles, limit %0d",
-                              bank, cand_u[id], id, tag, cycle, latency, lat_limit);
-            return 0;
+        if (cand_head[id] < 0) begin
+          if (latency > lat_worst_any[bank]) lat_worst_any[bank] = latency;
+          if (!cand_contended[id]) begin
+            lat_samples[bank]++;
+            if (latency > lat_worst[bank]) lat_worst[bank] = latency;
+            if (latency < lat_best[bank]) lat_best[bank] = latency;
           end
+        end else begin
+          behind_samples[bank]++;
+          if (latency > behind_worst_any[bank]) behind_worst_any[bank] = latency;
+          if (!cand_contended[id]) begin
+            behind_uncontended[bank]++;
+            if (latency > behind_worst[bank]) behind_worst[bank] = latency;
+          end
+        end
+        if (!cand_contended[id] && latency > lat_limit) begin
+          error = $sformatf("bank %0d: unlock at edge %0d to grant of fragment %0d (tag 0x%03h) at edge %0d takes %0d cycles, limit %0d",
+                            bank, cand_u[id], id, tag, cycle, latency, lat_limit);
+          if (cand_head[id] >= 0)
+            error = {error, $sformatf(", behind %s at the head of its quad", describe(cand_head[id]))};
+          return 0;
         end
         cand_u[id] = -1;
       end
@@ -543,11 +571,12 @@ package foil_model_pkg;
         end
       end
 
-      // the next head of this quad, when this unlock was its last blocker
-      if (quad_q[quad].size() != 0) begin
+      // the next fragment waiting on each freed pixel, when this unlock was its last pixel blocker
+      for (int p = 0; p < 4; p++) begin
         int w;
-        w = quad_q[quad][0];
-        if ((f_cover[w] & f_cover[id]) != 0 && eligible(w)) begin
+        if (!f_cover[id][p] || pix_q[quad * 4 + p].size() == 0) continue;
+        w = pix_q[quad * 4 + p][0];
+        if (cand_u[w] < 0 && pixels_clear(w)) begin
           int lane;
           bit contended;
           lane = lane_index(quad);
@@ -565,6 +594,7 @@ package foil_model_pkg;
           cand_u[w] = cycle;
           cand_engine[w] = engine;
           cand_contended[w] = contended;
+          cand_head[w] = (quad_q[quad][0] == w) ? -1 : quad_q[quad][0];
           cand_list[bank].push_back(w);
         end
       end

@@ -237,6 +237,7 @@ module foil_tb;
     if (!finished) begin
       finished = 1;
       $display("[%0t] cycle %0d: %s", $realtime, cyc, reason);
+      print_latency();
       $display("BENCH FAIL %s: %s", test_name, reason);
       $finish;
     end
@@ -246,6 +247,7 @@ module foil_tb;
     if (!finished) begin
       finished = 1;
       $display("[%0t] cycle %0d: %s", $realtime, cyc, reason);
+      print_latency();
       $display("BENCH FAIL %s: %s", test_name, reason);
       $finish;
     end
@@ -1155,6 +1157,9 @@ module foil_tb;
       else
         $display("latency bank %0d: no uncontended sample (worst with contention %0d)", b, model.lat_worst_any[b]);
     end
+    for (int b = 0; b < 4; b++)
+      $display("latency bank %0d: %0d samples behind a head of the quad, %0d uncontended, worst uncontended %0d (worst with contention %0d)",
+               b, model.behind_samples[b], model.behind_uncontended[b], model.behind_worst[b], model.behind_worst_any[b]);
   endfunction
 
   // ======================================================================
@@ -1282,14 +1287,18 @@ module foil_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    print_latency();
-    $display("FIGURE cycles %0d", cyc);
-    $display("accepted %0d fragments, %0d grants, longest unlock wait at a port %0d cycles", accepted_total, grants_seen,
-             unl_wait_worst);
-    $display("grants shown ahead of an older blocked fragment of their quad: %0d", model.past_list);
-    finished = 1;
-    $display("BENCH PASS");
-    $finish;
+    // A fail() in the last time step of a test returns here before its $finish takes effect, so
+    // the pass verdict is printed only when there was no failure.
+    if (!finished) begin
+      print_latency();
+      $display("FIGURE cycles %0d", cyc);
+      $display("accepted %0d fragments, %0d grants, longest unlock wait at a port %0d cycles", accepted_total, grants_seen,
+               unl_wait_worst);
+      $display("grants shown ahead of an older blocked fragment of their quad: %0d", model.past_list);
+      finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

@@ -2886,12 +2886,12 @@
     check_counters("eco_last_entry");
   endtask
 
-  // ECO-3. On one quad L holds pixel pa, W waits on it, A on pixel pb is granted and B on pb waits
-  // behind W. A's unlock examines the head W, which still overlaps L, so B is not granted while L
-  // stays, although nothing competes: the Latency rule covers only the first waiting fragment of a
-  // quad. B goes once L's unlock lets W go. With w_first W arrives before A, which the next stepping
-  // grants on arrival past W. Otherwise W arrives between A and B, the first stepping's form.
-  task automatic behind_head(input int bank, input int lane, input bit w_first);
+  // ECO-3. On one quad L holds pixel pa and W waits on it, while A holds pixel pb and B waits on pb
+  // behind W in the quad's list. Nothing competes, so B is the next fragment waiting on pb and must
+  // be presented within PIPELINE_EDGES + 1 edges of A's unlock. With w_first W arrives before A,
+  // which the next stepping grants on arrival past W. Otherwise W arrives between A and B.
+  // A late B is returned in miss rather than failed at once, so that the remaining cases still run.
+  task automatic behind_head(input int bank, input int lane, input bit w_first, output string miss);
     int quad;
     int pa;
     int pb;
@@ -2901,6 +2901,7 @@
     int b;
     int t;
     string what;
+    miss = "";
     what = $sformatf("behind the head, W %s A, bank %0d lane %0d", text_of(w_first, "before", "after"), bank, lane);
     quad = quad_of(bank, lane, 3);
     pa = $urandom_range(3);
@@ -2920,13 +2921,19 @@
       // its lane, so that a grant of B at A's unlock cannot pass for a grant on arrival.
       if (w_first) wait_cycles(100);
       void'(release_frag(a, cyc + 2));
-      expect_waiting(b, 300, {what, ": B after A's unlock"});
-      t = cyc + 2;
-      void'(release_frag(l, t));
+      t = cyc;
+      while (model.f_state[b] == ST_WAIT && cyc - t < 300) @(tick);
+
+      // Release L after the wait, so that a late B is still presented and measured.
+      void'(release_frag(l, cyc + 2));
       wait_state(w, ST_GRANT, 100, {what, ": W"});
-      wait_state(b, ST_GRANT, 100, {what, ": B after W"});
-      $display("[%0d] %s: A unlocked at edge %0d, L at %0d, B shown at %0d", cyc, what, model.f_unlock[a], model.f_unlock[l],
-               model.f_present[b]);
+      wait_state(b, ST_GRANT, 100, {what, ": B"});
+      $display("[%0d] %s: A unlocked at edge %0d, L at %0d, B shown at %0d, %0d edges after A's unlock", cyc, what,
+               model.f_unlock[a], model.f_unlock[l], model.f_present[b], model.f_present[b] - model.f_unlock[a] + 1);
+      if (model.f_present[b] - model.f_unlock[a] + 1 > PIPELINE_EDGES + 1)
+        miss = $sformatf("%s: B, next waiting fragment on pixel %0d, shown %0d edges after A's unlock, limit %0d %s",
+                         what, pb, model.f_present[b] - model.f_unlock[a] + 1, PIPELINE_EDGES + 1,
+                         $sformatf("(W shown at edge %0d, after L's unlock at %0d)", model.f_present[w], model.f_unlock[l]));
     end else begin
       // A waits behind W, and B behind A on pixel pb.
       expect_waiting(a, 200, {what, ": A behind W"});
@@ -2946,11 +2953,23 @@
   endtask
 
   task automatic test_eco_latency_behind_head();
+    string miss;
+    string first_miss;
+    int misses;
     max_cycles = 30000;
     progress_exempt = 1;
-    for (int i = 0; i < 8; i++) behind_head((seed + i / 2) % 4, ((seed + i / 2) % 4) % 2, (seed + i) % 2);
+    misses = 0;
+    for (int i = 0; i < 8; i++) begin
+      behind_head((seed + i / 2) % 4, ((seed + i / 2) % 4) % 2, (seed + i) % 2, miss);
+      if (miss != "") begin
+        $display("[%0d] %s", cyc, miss);
+        if (misses == 0) first_miss = miss;
+        misses++;
+      end
+    end
     progress_exempt = 0;
     check_counters("eco_latency_behind_head");
+    if (misses != 0) fail($sformatf("%0d of 8 cases over the unlock-to-grant limit. First case: %s", misses, first_miss));
   endtask
 
   // ECO-4. An empty cover always meets the all-zero condition, and is granted on arrival past a list

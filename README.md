@@ -73,7 +73,7 @@ passing, all with the figures of the signed-off runs, in 5 h 9 min.
 | cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-8); 143 and 152 on the clean clone's own ECO bank (clean-signoff-3-fix) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
 | rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-4, bench on stepping 1) |
-| unlock to next grant | 11 cycles at most (first waiting fragment of its quad) | 10 on every bank | bench +test=chains | not run |
+| unlock to next grant | 11 cycles at most from an unlock accepted at an engine port to the grant of the next fragment waiting on that pixel, without contention | **missed**: 10 on every bank where that fragment is the first waiting fragment of its quad; no bound for a fragment behind a waiting fragment of its quad that is blocked on another pixel (in `eco_latency_behind_head` seed 17, a listed failing run, B is presented 313 edges after A's unlock, once L has been unlocked 300 cycles later) | bench +test=chains, +test=eco_latency_behind_head | **missed** in the same way (the same run fails on stepping 1) |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-4); bank 100% lines and branches (bank-eco-signoff-7) |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-4); bank 29/30 and 20/20 (bank-eco-signoff-7; survivor 7 argued) |
@@ -87,6 +87,7 @@ passing, all with the figures of the signed-off runs, in 5 h 9 min.
 | drc and lvs | clean | pass at every level (lvs traces metal to the cells' pins; the kit has no LVS deck) | foil-signoff-4 | pass at the bank and the top (bank-eco-signoff-7, foil-eco-signoff-4) |
 | chain length | 350 (planned 330) | bank 216, tag 254, top 149 | check_targets | |
 | SLVT share | 32% of cells | 8.1% over the design | check_targets | |
+| plain channels between partitions | 12 um at most | **missed**: 61.07 um from bank 1 to the tag partition; the middle channels 12.00 um | foil-final-5, channel-trial-1 (check_floorplan) | same (top frozen) |
 | die outline | at most 68,114 um2, aspect 1.5 to 1.7 | 325.512 x 209.25 um, 68,113 um2, 1.556 | foil-signoff-4 | same |
 | partition outlines | at most 8,911 and 4,194 um2 | 8,910.9 and 4,193.8 um2 | bank-signoff-3, tag-signoff-3 | same |
 
