@@ -16,7 +16,12 @@ edges, the tag partition in the north-east corner with its four SRAMs, the top's
 the spine and the middle channel (green shading), and the monitor keep-out (red hatch). The
 supply mesh and the wiring are left out.
 
-**Status.** The base revision is signed off at every level (SIGNOFF PASS: foil_bank in
+**Status.** Two targets of the requirements are missed in both revisions and listed in
+signoff/pending with their figures: the plain channel from bank 1 to the tag partition is
+61.07 um wide against 12 um, and a fragment that waits behind another waiting fragment of its
+quad has no bound on its unlock-to-grant latency against 11 cycles (What is open). The sign-off
+command does not measure either, so its verdicts below stand beside them. The base revision is
+signed off at every level (SIGNOFF PASS: foil_bank in
 bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signoff-4), every own
 check passes on those layouts, and `signoff run --release` passes at every level: foil_bank
 (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2, run after its partitions'
@@ -139,6 +144,21 @@ hand-off) are estimates.
 
 ## What is open
 
+- Plain channels between partitions (at most 12 um): the channel from bank 1 to the tag partition
+  is 61.07 um (foil-final-5; `check_targets` and `check_floorplan` report it as a listed miss).
+  The keep-out at W/3 sets the die width at 325.5 um, of which the partitions' columns need
+  276.5 um, and the tag partition abuts the east edge so that the engine ports land on its port
+  registers. Moved west to a 12 um channel, it costs 30.0 ps at placement on eng2_grant_ready
+  into the tag partition (channel-trial-1, runs/foil_channel_trial.rst), the path that has
+  +2.7 ps in flat timing; closing that needs a change of the tag partition and a new layout of
+  both revisions, which has not been made.
+- Unlock to next grant (at most 11 cycles): met at 10 cycles where the next fragment waiting on
+  the pixel is the first waiting fragment of its quad, and missed with no bound for a fragment
+  behind a waiting fragment of its quad that is blocked on another pixel, since only the head of
+  a quad's wait list is examined (Kriens-FOIL specification, Bank lane). The bench checks the
+  requirement as worded, and `eco_latency_behind_head` seed 17 fails on both steppings, a listed
+  failing run (B presented 313 edges after A's unlock). Meeting it needs a change of the bank
+  lane in both steppings, which has not been made.
 - The ECO revision's sign-off (runs/bank_eco.rst). `make bank-eco` derives a 124-cell gate
   patch from the next stepping's synthesis (scripts/eco_gates), places it in the routed bank,
   repairs at placement with the clock tree kept, routes every net again from the global route's
@@ -179,14 +199,15 @@ hand-off) are estimates.
   (mutants-bank-eco-1); survivor 7 is the clock-gate case argued in doc/test_plan.rst.
 - Four mutants survive the new checks: two are argued equivalent and two change a 32-bit event
   counter only after 2^21 events (doc/test_plan.rst).
-- signoff/pending holds two `tool:` rows and the ECO top's levels row. The netlist that sign-off
+- signoff/pending holds two `tool:` rows, the ECO top's levels row and the three rows of the two
+  missed targets (`check_targets`, `check_floorplan`, `unlock_to_grant`). The netlist that sign-off
   writes for the bank's mutant runs mis-simulates a variable part-select write (Verilator reads a
   negative start index as 0; the same selects stand in bank-eco-signoff-7's); nothing fails on
   it, since the bench's engine choices allow for it, and the RTL and the mapped netlist are not
   affected. The ECO bank's parity_q is undecided in equivalence (above).
 - Release 1.0 has not been declared: the clean-checkout `make signoff` of both revisions has not
-  run in one piece, and the ECO revision's levels are open on the parity_q `tool:` row, which
-  stays listed.
+  run in one piece, the ECO revision's levels are open on the parity_q `tool:` row, which stays
+  listed, and the two targets above are missed.
 
 ## Building and testing
 
