@@ -330,7 +330,8 @@ wrong stepping named (``make tb-broken``, seeds as in ``TB_RUNS``):
      - all fail: list bits [40:28] 0x1000 before and 0x1001 after a grant on arrival. A grant of a
        tag that no waiting fragment carries. W1 not granted after L1's unlock. B granted past W
        with its pixel pending when its arrival was examined (the model's rule of the next
-       stepping). B granted 11 cycles after A's unlock. W not granted after L's unlock
+       stepping). A grant of B ahead of its quad's older blocked fragment (quad order, seed 17).
+       W not granted after L's unlock (seed 18)
    * - ``eco_all_zero``
      - the all-zero condition left out of the examine past a list
      - ``arrival_grant``
@@ -569,12 +570,27 @@ still change the result.
 Not checked
 -----------
 
-- The random runs sample fragments behind a waiting fragment of their quad (about 50 a bank in
-  ``chains``), but the model's contention rules class every one as contended, so the unlock
-  latency of that case is checked by ``eco_latency_behind_head`` alone.
+- The random runs sample fragments behind a waiting fragment of their quad (420 samples over the
+  runs of the first stepping, 418 on the next), but the model's contention rules class every one
+  as contended, so the unlock latency of that case is checked by ``eco_latency_behind_head``
+  alone. A copy of the model that ignored grants and arrivals after the 11-cycle deadline still
+  found none of them uncontended.
+- The contention rules have no time limit: a later grant of the bank, a grant to the same
+  engine, an arrival to the bank or the engine's ``grant_ready`` low excuse a sample at any time
+  after the unlock, and the head's own grant always excuses a fragment waiting behind it. In the
+  first stepping's form of ``eco_latency_behind_head`` the model also excuses B by its minimum age
+  (B is about 32 cycles old at A's unlock, against 40), so only that test's direct check fails.
+- A latency sample is judged only when its fragment is granted. One dropped by a core reset or
+  left at a failure is not judged.
+- The model's quad-order rule rejects a grant ahead of an older blocked fragment of the same quad
+  in the first stepping. A design that met the unlock latency as worded would break that rule,
+  so ``eco_latency_behind_head`` can pass only with both changed.
+- The bound that holds (10 cycles for the first waiting fragment of a quad) rests on 215
+  uncontended samples on the first stepping and 204 on the next, mostly from ``directed`` and the
+  ``eco_*`` runs. The workload runs take none.
 - ``eco_latency_behind_head`` fails on both steppings, so among the broken variants'
   runs (``eco_refused_head``, and the swapped steppings) it no longer tells a variant apart. Their
-  other runs still must fail.
+  other runs still must fail, and all six runs of ``eco_refused_head`` still fail.
 - The lane FIFO high-water mark and the count-store operations per fragment are not visible at
   the ports and are not measured.
 - The two long-counter mutants above stay survivors.
