@@ -135,9 +135,11 @@ hand-off) are estimates.
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
 - CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
 - The bench on both steppings: every run, with a directed run of the grant on arrival (10 edges
-  from transfer to grant) and one for each review finding ECO-1 to ECO-5, passes on both, and
-  each new check fails on a broken stepping-1 copy or the swapped stepping (doc/test_plan.rst,
-  Steppings).
+  from transfer to grant) and one for each review finding ECO-1 to ECO-5, passes on both but
+  the ECO-3 run `eco_latency_behind_head`, the listed miss of the unlock latency
+  (bench-steppings-2), and each new check fails on a broken stepping-1 copy or the swapped
+  stepping (doc/test_plan.rst, Steppings). The sign-off configurations' 56 bench runs and 240 runs
+  on other seeds pass with the latency check at the requirement's wording (bench-seeds-1).
 - Retry fairness: the turn-taking rule is checked in every lane of every bank, behind a full
   table and behind the credit limit (`tablefull`); the lane before its fix fails both
   (`tb/broken.sh retry_turn retry_turn_credit`).
