@@ -61,7 +61,9 @@ the base hand-off views (handoff-base-3) at `58a1e4f`. The ECO column's figures 
 clean-signoff-3-bank-eco), `4788b89` (flat-eco-3, flat-clean-3, handoff-eco-3, scan-bank-eco-2), `d4b67ae`
 (bank-eco-fix-8, clock-arrivals-8, flat-fix-8) and `672378d` (bench-steppings-1); the runs on
 the earlier ECO fixes (bank-eco-fix-1 to -7, bank-eco-signoff-2 to -6, foil-eco-signoff-1 to -3,
-flat-eco-1 and -2, handoff-eco-1 and -2) are in runs/runs.csv and runs/bank_eco.rst. runs/runs.csv
+flat-eco-1 and -2, handoff-eco-1 and -2) are in runs/runs.csv and runs/bank_eco.rst. The two
+missed targets' figures come from `d364488` (channel-trial-1, on the floorplan of foil-final-5),
+`27d37c1` (bench-steppings-2) and `c4ac658` (bench-seeds-1, ci-floorplan-1). runs/runs.csv
 gives each run's commit, runs/signoff.csv the recorded sign-off figures, runs/release.rst the
 release runs and runs/bank_eco.rst the ECO. RTL freeze is at `2e6938b`. A `make signoff` from a
 clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt every level of the
