@@ -80,7 +80,7 @@ passing, all with the figures of the signed-off runs, in 5 h 9 min.
 | cells added / moved per bank by the ECO | 150 / 300 | | | 142 added, 153 moved, 12 removed (`make eco-count` on bank-eco-fix-8); 143 and 152 on the clean clone's own ECO bank (clean-signoff-3-fix) |
 | N_LOCK | 48 to 96, nearest 108,000 cells | 48 | Kriens-FOIL specification, Sizing | 48 |
 | rated throughput | 2.0 quads per cycle | 2.000 | foil-signoff-4 | 2.000 (foil-eco-signoff-4, bench on stepping 1) |
-| unlock to next grant | 11 cycles at most from an unlock accepted at an engine port to the grant of the next fragment waiting on that pixel, without contention | **missed**: 10 on every bank where that fragment is the first waiting fragment of its quad; no bound for a fragment behind a waiting fragment of its quad that is blocked on another pixel (in `eco_latency_behind_head` seed 17, a listed failing run, B is presented 313 edges after A's unlock, once L has been unlocked 300 cycles later) | bench +test=chains, +test=eco_latency_behind_head | **missed** in the same way (the same run fails on stepping 1) |
+| unlock to next grant | 11 cycles at most from an unlock accepted at an engine port to the grant of the next fragment waiting on that pixel, without contention | **missed**: 10 on every bank where that fragment is the first waiting fragment of its quad; no bound for a fragment behind a waiting fragment of its quad that is blocked on another pixel (in `eco_latency_behind_head` seed 17, a listed failing run, B is presented 313 edges after A's unlock, once L has been unlocked 300 cycles later) | bench-steppings-2 (+test=chains, +test=eco_latency_behind_head) | **missed** in the same way (the same run fails on stepping 1) |
 | arrival to grant, nothing competing | Kriens-FOIL interface, Steppings: 10 edges at the top, 5 at the bank | | | 10 edges on the top bench (`+test=arrival_grant +stepping=1`), 5 at the bank ports (`make eco-unit`) |
 | bench coverage, top | 90% lines and branches | 100% lines, 99.7% branches | foil-signoff-4 | top 100% lines, 99.7% branches (foil-eco-signoff-4); bank 100% lines and branches (bank-eco-signoff-7) |
 | mutants, top / bank / tag | 85% and 70% | 29/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20 (survivors argued in doc/test_plan.rst) | foil-signoff-4, mutants-bank-5, mutants-tag-5 | top 29/30 and 20/20 (foil-eco-signoff-4); bank 29/30 and 20/20 (bank-eco-signoff-7; survivor 7 argued) |
