@@ -20,10 +20,13 @@ supply mesh and the wiring are left out.
 signoff/pending with their figures: the plain channel from bank 1 to the tag partition is
 61.07 um wide against 12 um, and a fragment that waits behind another waiting fragment of its
 quad has no bound on its unlock-to-grant latency against 11 cycles (What is open). The sign-off
-command does not measure either, so its verdicts below stand beside them. The base revision is
-signed off at every level (SIGNOFF PASS: foil_bank in
-bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in foil-signoff-4), every own
-check passes on those layouts, and `signoff run --release` passes at every level: foil_bank
+command does not measure either, so its verdicts below stand beside them. Those sign-off runs
+were made with the bench before it checked the unlock latency as the requirement words it. With
+that check the sign-off configurations' bench runs pass on the RTL (bench-seeds-1), and no whole
+sign-off run has been made since. The base revision is signed off at every level (SIGNOFF PASS:
+foil_bank in bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in
+foil-signoff-4), every own check passes on those layouts but for the channel to the tag
+partition, which the target and floorplan checks report as a listed miss, and `signoff run --release` passes at every level: foil_bank
 (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2, run after its partitions'
 runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
 built and run whole at both levels on the stage's result bank-eco-fix-8, and is SIGNOFF OPEN on
