@@ -72,7 +72,8 @@ release runs and runs/bank_eco.rst the ECO. RTL freeze is at `2e6938b`. A `make 
 clean checkout of `379eec4` (clean-signoff-2, runs/clean_signoff.rst) rebuilt every level of the
 base revision from RTL to GDS and gave SIGNOFF PASS at foil_bank, foil_tag and foil, with flat
 timing, the scan shift simulations, the four-state simulation, check_targets and check_floorplan
-passing, all with the figures of the signed-off runs, in 5 h 9 min.
+passing, all with the figures of the signed-off runs, in 5 h 9 min. Those two checks then left
+the gap to the tag partition out of the 12 um limit, which they now hold it to.
 
 ## Targets and results
 
@@ -115,9 +116,10 @@ hand-off) are estimates.
 - SIGNOFF PASS at foil_bank (bank-signoff-3), foil_tag (tag-signoff-3) and foil (foil-signoff-4,
   with --record).
 - Own checks on the signed-off layouts: scan shift on every level, four-state, flat timing
-  (flat-5, slack and cross-boundary slew), check_targets and check_floorplan.
+  (flat-5, slack and cross-boundary slew), check_targets and check_floorplan but for their
+  listed channel miss.
 - A clean-checkout `make signoff` of the base revision (clean-signoff-2): every level to GDS and
-  SIGNOFF PASS, with every own check passing.
+  SIGNOFF PASS, with every own check of that commit passing.
 - Hand-off views of the base revision (`make handoff-base`, listed in the integration notes).
 - `signoff run --release` on every level of the base revision: SIGNOFF PASS at foil_bank
   (bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2), with the figures of
