@@ -22,16 +22,21 @@ check: ci-signoff ci-bench ci-partition-bank ci-partition-tag ci-top-check ci-to
 
 ci-signoff: $(addprefix ci-signoff-,$(CI_LEVELS))
 
+# Two levels at a time. The bench's compiles take about 3.7 GB each, and twelve at once exceed
+# the machine's memory: the compiles then thrash past sign-off's 60-minute time-out.
+ci-signoff-foil: | ci-signoff-foil_bank ci-signoff-foil_tag
+
 # The ECO revision's bank reads the patched copy of the RTL.
-ci-signoff-foil_bank_eco: eco-rtl
+ci-signoff-foil_bank_eco: eco-rtl | ci-signoff-foil_bank ci-signoff-foil_tag
 
 ci-signoff-%:
 	@$(call ci_timed,signoff-$*,signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$*-ci -j $(CI_SIGNOFF_CORES))
 
 # TESTBENCH ON BOTH STEPPINGS
 # Sign-off's bench check sees the frozen RTL and twelve runs only. This step runs every run of the
-# bench on both steppings, one build after the other on THREADS cores, in about four minutes.
-ci-bench: eco-rtl
+# bench on both steppings, one build after the other on THREADS cores, in about four minutes. Its
+# builds take 14 GB each, so it waits for the first two sign-off levels.
+ci-bench: eco-rtl | ci-signoff-foil_bank ci-signoff-foil_tag
 	@$(call ci_timed,bench-steppings,$(MAKE) -j1 -k --no-print-directory tb-steppings)
 
 # PARTITIONS
