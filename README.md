@@ -140,7 +140,7 @@ hand-off) are estimates.
   clock-to-output arc).
 - The top's test signals reach the partitions through planned trees, and the top's SDC holds
   every pin, partition pins included, to the kit's 320 ps (runs/foil_signoff.rst).
-- CI runs its steps side by side: 1300 s in a fresh clone, against 2906 s before.
+- CI runs its steps side by side, with the sign-off levels two at a time.
 - The bench on both steppings: every run, with a directed run of the grant on arrival (10 edges
   from transfer to grant) and one for each review finding ECO-1 to ECO-5, passes on both but
   the ECO-3 run `eco_latency_behind_head`, the listed miss of the unlock latency
@@ -254,7 +254,10 @@ that names `$(MAKE)` even then, and a stage would have stamped outputs that it n
 CI runs the steps of `make check` side by side on 12 cores and prints each one's wall time
 (also kept in build/ci-times). The sign-off runs are the longest steps. Each builds the bench
 three times, and each build waits on one compile of the bench's main process, which Verilator
-emits as a single 13.8 MB function. Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
+emits as a single 13.8 MB function. Each compile takes about 3.7 GB, so the sign-off runs go
+two levels at a time (foil_bank and foil_tag, then foil and foil_bank_eco, with the bench on
+both steppings), since all four at once thrashed a 48 GB machine past sign-off's 60-minute
+compile time-out (ci-fresh-11). Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
 machine that the top's sign-off run and an ECO routing trial loaded at the same time:
 
 | step | start, s | end, s | wall, s |
