@@ -237,7 +237,6 @@ module foil_tb;
     if (!finished) begin
       finished = 1;
       $display("[%0t] cycle %0d: %s", $realtime, cyc, reason);
-      print_latency();
       $display("BENCH FAIL %s: %s", test_name, reason);
       $finish;
     end
@@ -247,7 +246,6 @@ module foil_tb;
     if (!finished) begin
       finished = 1;
       $display("[%0t] cycle %0d: %s", $realtime, cyc, reason);
-      print_latency();
       $display("BENCH FAIL %s: %s", test_name, reason);
       $finish;
     end
