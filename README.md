@@ -26,9 +26,9 @@ that check the sign-off configurations' bench runs pass on the RTL (bench-seeds-
 sign-off run has been made since. The base revision is signed off at every level (SIGNOFF PASS:
 foil_bank in bank-signoff-3, foil_tag in tag-signoff-3 and tag-signoff-4, foil in
 foil-signoff-4), every own check passes on those layouts but for the channel to the tag
-partition, which the target and floorplan checks report as a listed miss, and `signoff run --release` passes at every level: foil_bank
-(bank-release-1), foil_tag (tag-release-1) and foil (foil-release-2, run after its partitions'
-runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
+partition, which the target and floorplan checks report as a listed miss, and `signoff run
+--release` passes at every level: foil_bank (bank-release-1), foil_tag (tag-release-1) and foil
+(foil-release-2, run after its partitions' runs had ended; runs/release.rst). The ECO revision (the next stepping, grant on arrival) is
 built and run whole at both levels on the stage's result bank-eco-fix-8, and is SIGNOFF OPEN on
 one `tool:` row:
 
@@ -214,6 +214,9 @@ hand-off) are estimates.
   negative start index as 0; the same selects stand in bank-eco-signoff-7's); nothing fails on
   it, since the bench's engine choices allow for it, and the RTL and the mapped netlist are not
   affected. The ECO bank's parity_q is undecided in equivalence (above).
+- The workstation's build folder was found empty. Only the tag partition has been rebuilt
+  since, to GDS with its earlier flow figures (machine-rebuild-1). The bank's detailed route was
+  stopped so that CI could be rehearsed, and no layout of the bank, the top or the ECO stands.
 - Release 1.0 has not been declared: the clean-checkout `make signoff` of both revisions has not
   run in one piece, the ECO revision's levels are open on the parity_q `tool:` row, which stays
   listed, and the two targets above are missed.
