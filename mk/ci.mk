@@ -22,8 +22,9 @@ check: ci-signoff ci-bench ci-partition-bank ci-partition-tag ci-top-check ci-to
 
 ci-signoff: $(addprefix ci-signoff-,$(CI_LEVELS))
 
-# Two levels at a time. The bench's compiles take about 3.7 GB each, and twelve at once exceed
-# the machine's memory: the compiles then thrash past sign-off's 60-minute time-out.
+# Two levels at a time, six bench compiles of about 1.8 GB each. Twelve at once fit while the
+# bench's main file is 33 MB, but left no room when it grew, and then thrashed past sign-off's
+# 60-minute compile time-out.
 ci-signoff-foil: | ci-signoff-foil_bank ci-signoff-foil_tag
 
 # The ECO revision's bank reads the patched copy of the RTL.

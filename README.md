@@ -257,10 +257,10 @@ that names `$(MAKE)` even then, and a stage would have stamped outputs that it n
 CI runs the steps of `make check` side by side on 12 cores and prints each one's wall time
 (also kept in build/ci-times). The sign-off runs are the longest steps. Each builds the bench
 three times, and each build waits on one compile of the bench's main process, which Verilator
-emits as a single 13.8 MB function. Each compile takes about 3.7 GB, so the sign-off runs go
-two levels at a time (foil_bank and foil_tag, then foil and foil_bank_eco, with the bench on
-both steppings), since all four at once thrashed a 48 GB machine past sign-off's 60-minute
-compile time-out (ci-fresh-11). Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
+emits as a single 13.8 MB function in a 33 MB file. The sign-off runs go two levels at a time
+(foil_bank and foil_tag, then foil and foil_bank_eco with the bench on both steppings), six
+compiles of about 1.8 GB at once. With the file grown to 53 MB, twelve compiles of 3.7 GB at
+once thrashed a 48 GB machine past sign-off's 60-minute compile time-out (ci-fresh-11). Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
 machine that the top's sign-off run and an ECO routing trial loaded at the same time:
 
 | step | start, s | end, s | wall, s |
