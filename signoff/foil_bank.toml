@@ -1,5 +1,6 @@
 include = "signoff/foil_bank.limits.toml"
 design = "designs/foil_bank.json"
+patience = 3
 
 [files]
 synth = "build/foil_bank/results/asap7/foil_bank/base/1_2_yosys.v"

@@ -1,5 +1,6 @@
 include = "signoff/foil_bank.limits.toml"
 design = "designs/foil_bank_eco.json"
+patience = 3
 
 [files]
 synth = "build/foil_bank/results/asap7/foil_bank/eco_synth/1_2_yosys.v"

@@ -1,5 +1,6 @@
 include = "signoff/foil_tag.limits.toml"
 design = "designs/foil_tag.json"
+patience = 3
 
 [files]
 synth = "build/foil_tag/results/asap7/foil_tag/base/1_2_yosys.v"
