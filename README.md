@@ -261,7 +261,7 @@ emits as a single 13.8 MB function in a 33 MB file. The sign-off runs go two lev
 (foil_bank and foil_tag, then foil and foil_bank_eco with the bench on both steppings), six
 compiles of about 1.8 GB at once. With the file grown to 53 MB, twelve compiles of 3.7 GB at
 once thrashed a 48 GB machine past sign-off's 60-minute compile time-out (ci-fresh-11). On a
-quiet machine the 33 MB file still took over 47 minutes at -O1 (ci-fresh-13), so every
+quiet machine the 33 MB file took about 50 minutes at -O1 (ci-fresh-13), so every
 configuration sets patience = 3, which triples sign-off's time-outs, as the top's already did. Times in a fresh clone of `4b7d4c5` (ci-fresh-5), on a
 machine that the top's sign-off run and an ECO routing trial loaded at the same time:
 
